@@ -70,7 +70,8 @@
       "+test=core_reset_held",
       "+test=fabric_reset",
       "+test=fifo_full",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=deskew_live"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,11 +10,14 @@ Top cases are sample streams for gvd_top_tb. top_<set>.hex holds, after its head
 256-bit word of samples for the eight ports per valid sample; top_<set>_expect.hex holds the
 model's decisions and bytes for each port in order, 20 bits a port; top_<set>_config.hex lists the
 write requests made before the first sample and at each deskew change; top_<set>_final.hex lists
-coefficient reads with the model's values after given sample counts.
+coefficient reads with the model's values after given sample counts. top_live_switch.hex lists the
+deskew changes made while samples flow, and the decisions and bytes of every sample at which each
+change may take effect.
 
 Run from the repository root: python3 tests/gen_cases.py
 """
 
+import copy
 import random
 import sys
 from pathlib import Path
@@ -744,7 +747,7 @@ def top_workload():
     ideal = isi + [fext[v][a][t] for v in range(4) for a in range(4) for t in range(FEXT_TAPS) if a != v]
     setup[2] += list(zip(COEFFICIENT_ADDRESSES, ideal))
     setup[6] += [(address, source.choice(range(-31, 32, 2))) for address in COEFFICIENT_ADDRESSES]
-    top = TopSet("workload", 140, 2600, channels, [deskews], setup=setup, checkpoints=[1500])
+    top = TopSet("workload", 140, 2600, channels, [deskews], setup=setup, checkpoints=[1500, 2200])
     result = write_top_set(top)
     if top.limits[4] != {511, -512}:
         raise SystemExit(f"top workload: port 4 reaches only {sorted(top.limits[4])}")
@@ -796,7 +799,145 @@ def top_plain():
     return write_top_set(TopSet("plain", 150, 1600, channels, [[(0, 0, 0, 0)] * PORTS]))
 
 
-TOP_SETS = [top_workload, top_sweep, top_sweep_again, top_plain]
+# Deskew changes while samples flow: port, pair, old and new delay. The first deskews of the other
+# pairs are spread so that no two pairs of a port share one.
+LIVE_CHANGES = [(0, 0, 0, 16), (1, 1, 16, 0), (2, 2, 7, 8), (3, 3, 9, 8),
+                (4, 0, 3, 11), (5, 2, 12, 5), (6, 1, 0, 1), (7, 3, 16, 15)]
+LIVE_SAMPLES = 640
+LIVE_FIRST_REQUEST = 150
+LIVE_REQUEST_SPACING = 40
+LIVE_CANDIDATES = 48
+
+
+def live_port_stream(at_pins, deskew, setup, pair, value, first, last):
+    """Decisions and bytes of one port for every sample s from first to last at which the new
+    delay of the pair may take effect; s is the first sample at the pins that takes the new delay."""
+    feeder = Feeder()
+    tile = TileModel(fext_taps=FEXT_TAPS)
+    tile.step(rst_n=0)
+    for address, data in setup:
+        tile.step(cfg_valid=1, cfg_write=1, cfg_addr=address, cfg_wdata=signed16(data))
+        tile.step()
+        tile.step()
+    feeder.deskew = list(deskew)
+
+    def clock(feeder, tile, outputs, valid, word):
+        tile_valid, values = feeder.step(valid, unpack_sample(word))
+        tile.step(smp_valid=tile_valid, smp_data=pack_sample(values))
+        seen = tile.outputs()
+        if seen["dec_valid"]:
+            outputs.append((seen["dec_symbol"], seen["dat_byte"]))
+
+    # The feeder applies its delay to the sample in its input register, which is sample s in the
+    # step that takes sample s + 1.
+    outputs = []
+    for index in range(first + 1):
+        clock(feeder, tile, outputs, 1, at_pins[index])
+    start = copy.deepcopy((feeder, tile, outputs))
+    alternatives = {}
+    for switch in range(first, last + 1):
+        feeder, tile, outputs = copy.deepcopy(start)
+        for index in range(first + 1, len(at_pins) + 4):
+            if index == switch + 1:
+                feeder.deskew[pair] = value
+            if index < len(at_pins):
+                clock(feeder, tile, outputs, 1, at_pins[index])
+            else:
+                clock(feeder, tile, outputs, 0, 0)
+        alternatives[switch] = outputs
+    return alternatives, coefficient_list(tile)
+
+
+def top_live():
+    """Each port changes the deskew of one pair while its samples flow, on a coded stream with fixed
+    coefficients. The change may take effect at any of LIVE_CANDIDATES samples, so the decisions
+    and bytes of every such sample are written beside the stream's, as the differences from the
+    first."""
+    name = "live"
+    channels = [crosstalk_channel(isi=0.1, fext=0.03, noise=1.5, spread=0.3, seed=400 + port) for port in range(PORTS)]
+    first_deskews = []
+    for port, pair, old, _ in LIVE_CHANGES:
+        delays = [(old + 5 * (k - pair) + 17) % 17 for k in range(4)]
+        first_deskews.append(tuple(delays))
+    setup = []
+    for port in range(PORTS):
+        isi, fext = channels[port].ideal_coefficients(FEXT_TAPS)
+        ideal = isi + [fext[v][a][t] for v in range(4) for a in range(4) for t in range(FEXT_TAPS) if a != v]
+        setup.append([(0x00, ctrl(adapt=0, step=1))] + list(zip(COEFFICIENT_ADDRESSES, ideal)))
+
+    pins = []
+    expected = []
+    finals = []
+    changes = []
+    differences = []
+    for port, pair, old, value in LIVE_CHANGES:
+        _, words = coded_stream(LIVE_SAMPLES, 410 + port, channels[port])
+        initial = first_deskews[port]
+        at_pins = skewed(words, [max(initial) - delay for delay in initial])
+        first = LIVE_FIRST_REQUEST + LIVE_REQUEST_SPACING * port
+        last = first + LIVE_CANDIDATES - 1
+        alternatives, coefficients = live_port_stream(at_pins, initial, setup[port], pair, value, first, last)
+        base = alternatives[first]
+        for switch in range(first + 1, last + 1):
+            for index, (seen, wanted) in enumerate(zip(alternatives[switch], base)):
+                if seen != wanted:
+                    differences.append((port, switch, index, seen))
+        pins.append(at_pins)
+        expected.append(base)
+        finals.append(coefficients)
+        changes.append((port, pair, value, first, last))
+    outputs = min(len(stream) for stream in expected)
+
+    deskew_field = 0
+    for port in reversed(range(PORTS)):
+        for pair in reversed(range(4)):
+            deskew_field = (deskew_field << 5) | first_deskews[port][pair]
+    header = (deskew_field << 96) | (outputs << 64) | LIVE_SAMPLES
+    lines = [f"{header:064x}"]
+    for index in range(LIVE_SAMPLES):
+        word = 0
+        for port in reversed(range(PORTS)):
+            word = (word << 32) | pins[port][index]
+        lines.append(f"{word:064x}")
+    (CASES / f"top_{name}.hex").write_text(BANNER + "\n".join(lines) + "\n")
+
+    lines = []
+    for index in range(outputs):
+        word = 0
+        for port in reversed(range(PORTS)):
+            symbol, byte = expected[port][index]
+            word = (word << 20) | (symbol << 8) | byte
+        lines.append(f"{word:040x}")
+    (CASES / f"top_{name}_expect.hex").write_text(BANNER + "\n".join(lines) + "\n")
+
+    lines = []
+    for port in range(PORTS):
+        writes = setup[port] + [(0x100 + pair, delay) for pair, delay in enumerate(first_deskews[port]) if delay]
+        for address, value in writes:
+            lines.append(f"{(1 << 48) | request_word(1, port, address, value):013x}")
+    (CASES / f"top_{name}_config.hex").write_text(BANNER + "\n".join(lines) + "\n")
+
+    lines = []
+    for port in range(PORTS):
+        for address, value in zip(COEFFICIENT_ADDRESSES, finals[port]):
+            word = (1 << 80) | (LIVE_SAMPLES << 48) | (request_word(0, port, address) << 16) | signed16(value)
+            lines.append(f"{word:021x}")
+    (CASES / f"top_{name}_final.hex").write_text(BANNER + "\n".join(lines) + "\n")
+
+    # changes (kind 1), then the decisions and bytes by which a later switch sample differs from the
+    # first (kind 2): [61:59] port, [58:43] switch sample or first, [42:27] decision or last,
+    # [26:25] pair, [24:20] new delay, [19:0] symbol and byte
+    lines = []
+    for port, pair, value, first, last in changes:
+        lines.append(f"{(1 << 62) | (port << 59) | (first << 43) | (last << 27) | (pair << 25) | (value << 20):016x}")
+    for port, switch, index, (symbol, byte) in differences:
+        lines.append(f"{(2 << 62) | (port << 59) | (switch << 43) | (index << 27) | (symbol << 8) | byte:016x}")
+    (CASES / f"top_{name}_switch.hex").write_text(BANNER + "\n".join(lines) + "\n")
+    top_live.differences = len(differences)
+    return LIVE_SAMPLES, outputs
+
+
+TOP_SETS = [top_workload, top_sweep, top_sweep_again, top_plain, top_live]
 
 
 def main():
