@@ -62,3 +62,9 @@ TOP_PICTURE_RESOLUTION ?= 0.4
 .PRECIOUS: build/gvd_top/final.def
 
 ALL_LEVELS += top-final
+
+# BUMP FEED POINTS
+# The sign-off configuration takes the feed points of the present outline from the floorplan.
+.PHONY: top-bumps
+top-bumps: build/gvd_top/1_floorplan.odb
+	python3 scripts/bump_sources.py build/gvd_top/floorplan_bumps.tcl signoff/gvd_top.toml

@@ -417,13 +417,11 @@ def check_srams(report, design, library):
     if len(srams) != 8:
         report.item("macros: SRAMs", False, f"{len(srams)} {SRAM_MASTER} instances, 8 planned")
         return
-    srams.sort(key=lambda c: (c.x, c.y))
-    west, east = srams[:4], srams[4:]
-    split = max(c.x for c in west) < min(c.x for c in east) - EPSILON
-    report.item("macros: SRAM columns", split, "two columns of four" if split else "the SRAMs do not form two columns of four")
-    wrong = [f"{c.name} {c.orient}" for c in west if c.orient != "FN"] + [f"{c.name} {c.orient}" for c in east if c.orient != "N"]
+    column = max(c.x for c in srams) - min(c.x for c in srams) < EPSILON
+    report.item("macros: SRAM column", column, "one column of eight" if column else "the SRAMs do not form one column")
+    wrong = [f"{c.name} {c.orient}" for c in srams if c.orient != "N"]
     report.item("macros: SRAM orientation", not wrong,
-                "west column MY (FN), east column R0 (N)" + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
+                "R0 (N), pins facing the tiles" + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
 
     macro = library.macro(SRAM_MASTER)
     short = []

@@ -1,14 +1,15 @@
 # FLOORPLAN
-# Cells, taps and repair over the core. The growth from the scan netlist measured 1.08 on the
-# placed tile and 1.13 on the routed one; 1.10 puts the two at 64.8% and 67.4%, either side of 66%.
+# Cells, taps and repair over the core. The routed one-tap tile grew by 1.084 from the scan netlist
+# (9,220 um2 from 8,508 um2), so the core is sized with a growth of 1.08.
 set floorplan_utilization 0.66
-set floorplan_growth 1.10
+set floorplan_growth 1.08
 
-# The top places two rows of four tiles in a 1.3:1 core. Its strips and the gaps between the
-# tiles are the plan's figures and fix the tile's aspect.
+# The top places two rows of four tiles in a 1.3:1 die. Its strips, core margins included, and the
+# gaps between the tiles fix the tile's aspect: the feeders' strip in the west, one SRAM column and
+# its FIFO channel in the east, and the bus strips of 10.8 um north and south.
 set top_layout {
-    aspect 1.3 columns 4 rows 2 column_gap 1.0 row_gap 1.08
-    west 12.0 east 20.0 north 6.5 south 6.5
+    aspect 1.3 columns 4 rows 2 column_gap 0.864 row_gap 2.16
+    west 15.6 east 13.976 north 11.88 south 11.88
 }
 set core_margins {left 0.432 right 0.432 bottom 1.08 top 0.54}
 set pin_layer M5

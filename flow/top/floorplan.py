@@ -126,8 +126,9 @@ def size_top(figures, report):
         places.append((name, x, y, orient))
         report.append(f"tile  {name:28s} {orient:2s} at ({x:8.3f}, {y:8.3f})")
 
-    # SRAMs stand in rows of two, ports 2k and 2k+1 in row k, centred on the tile rows. The west
-    # column is mirrored so that the pins of both columns face the channel between them.
+    # SRAMs stand in rows of sram_columns, port by port from the south, centred on the tile rows. With
+    # one column its pins face the FIFO channel beside the tiles; with two, the west column is mirrored
+    # so that the pins of both columns face the channel between them.
     # Their M4 pins must lie on M4 and M5 tracks in either orientation, so rows are a whole number of
     # track pitches apart, with at least the M4 spacing between their edge shapes, and each column's
     # pin edge sits on an M5 track.
@@ -138,7 +139,7 @@ def size_top(figures, report):
     sram_y0 = snap(array_y0 + (array_h - stack_h) / 2, sram_y_grid)
     for name, port in sorted(sram["instances"].items(), key=lambda item: item[1]):
         row, column = divmod(port, sram_columns)
-        orient = "MY" if column == 0 else "R0"
+        orient = "MY" if sram_columns == 2 and column == 0 else "R0"
         x = sram_x0 + column * (sram["width"] + settings["sram_channel"])
         pin_edge = x + (sram["width"] - track["pin_width"] / 2 if orient == "MY" else track["pin_width"] / 2)
         x += snap_up(pin_edge - track["offset"], track["pitch"]) + track["offset"] - pin_edge
@@ -164,6 +165,7 @@ def size_top(figures, report):
         "sram_stack": [sram_x0, sram_y0, sram_x0 + east_w - settings["sram_gap"], sram_y0 + stack_h],
         "tile_pitch": [step_x, step_y],
         "columns": columns,
+        "sram_columns": sram_columns,
     }
     return layout, places
 
@@ -221,18 +223,20 @@ def place_pins(figures, report):
             names += bits(base, port * width, port * width + width - 1)
         spread(names, "west", *own_half(port, low + 0.5, high - 0.5), f"port {port} samples")
 
-    # East: each port's stream in the half of its SRAM row nearest the port's SRAM.
+    # East: each port's stream beside its SRAM, or beside its half of the SRAM row where two share it.
     array = layout["array"]
     stack = layout["sram_stack"]
-    sram_row_h = (stack[3] - stack[1]) / columns
-    for port in range(2 * columns):
-        row, column = divmod(port, 2)
-        low = stack[1] + row * sram_row_h + column * sram_row_h / 2
+    ports_east = 2 * columns
+    per_row = layout["sram_columns"]
+    sram_row_h = (stack[3] - stack[1]) / (ports_east // per_row)
+    for port in range(ports_east):
+        row, column = divmod(port, per_row)
+        low = stack[1] + row * sram_row_h + column * sram_row_h / per_row
         names = []
         for base in EAST_GROUP:
             width = DAT_WIDTH.get(base, 1)
             names += bits(base, port * width, port * width + width - 1)
-        spread(names, "east", *own_half(port, low + 0.25, low + sram_row_h / 2 - 0.25), f"port {port} stream")
+        spread(names, "east", *own_half(port, low + 0.25, low + sram_row_h / per_row - 0.25), f"port {port} stream")
 
     # North: configuration over the east strip and the last tile column, clocks at the east end.
     north = []
@@ -278,25 +282,38 @@ def place_pins(figures, report):
 
 
 def bump_sites(figures, report):
-    """Feed points of each rail: one site a pitch on a square array, VDD and VSS half a pitch apart."""
+    """Feed points of each rail: bumps on a square array, VDD and VSS half a pitch apart."""
     settings = figures["settings"]
     die = figures["layout"]["die"]
     pitch = settings["bump_pitch"]
+    pad = settings["bump_pad"]
+
+    # Both rails together form an array of half the pitch, centred on the die, whose outer sites are
+    # at least a quarter pitch inside the edge. VDD takes the even sites, VSS the odd ones.
+    def sites(length):
+        count = int((length - pitch / 2) // (pitch / 2)) + 1
+        start = (length - (count - 1) * pitch / 2) / 2
+        return [start + index * pitch / 2 for index in range(count)]
+
+    columns, rows = sites(die[2]), sites(die[3])
     lines = []
-    for net, offset in (("VDD", 0.0), ("VSS", pitch / 2)):
+    for net, parity in (("VDD", 0), ("VSS", 1)):
         straps = figures["straps"][net]
         if not straps:
             sys.exit(f"floorplan: no {settings['bump_layer']} straps of {net}")
-        count_x = int((die[2] - pitch / 2) // pitch)
-        count_y = int((die[3] - pitch / 2) // pitch)
-        x0 = (die[2] - (count_x - 1) * pitch - pitch / 2) / 2 + offset
-        y0 = (die[3] - (count_y - 1) * pitch - pitch / 2) / 2 + offset
+        bumps = [(x, y) for x in columns[parity::2] for y in rows[parity::2]]
         points = []
-        for i in range(count_x):
-            for j in range(count_y):
-                x = min(straps, key=lambda centre: abs(centre - (x0 + i * pitch)))
-                points.append((x, y0 + j * pitch))
-        report.append(f"bumps {net}: {count_x} x {count_y} sites at {pitch:.0f} um on {settings['bump_layer']}")
+        for x_bump, y_bump in bumps:
+            # A bump lands on every strap of its rail under its pad, at the pad's centre and edges.
+            under = [centre for centre in straps if abs(centre - x_bump) <= pad / 2]
+            if not under:
+                under = [min(straps, key=lambda centre: abs(centre - x_bump))]
+            for x in under:
+                reach = math.sqrt(max((pad / 2) ** 2 - (x - x_bump) ** 2, 0.0))
+                for dy in sorted({-reach, 0.0, reach}):
+                    points.append((x, y_bump + dy))
+        report.append(f"bumps {net}: {len(columns[parity::2])} x {len(rows[parity::2])} sites at {pitch:.0f} um "
+                      f"on {settings['bump_layer']}, {len(points)} feed points under {pad:.0f} um pads")
         items = ", ".join(f'["{settings["bump_layer"]}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{items}]")
     return lines

@@ -109,7 +109,7 @@ set settings [json_dict [concat \
     [list core_margins [json_dict $core_margins] \
         pin_layers [json_dict [list horizontal "\"[dict get $pin_layers horizontal]\"" \
                                     vertical "\"[dict get $pin_layers vertical]\""]] \
-        bump_pitch $bump_pitch bump_layer "\"$bump_layer\""]]]
+        bump_pitch $bump_pitch bump_pad $bump_pad bump_layer "\"$bump_layer\""]]]
 
 run_floorplan_step size [json_dict [list \
     cell_area $cell_area cell_count $cell_count flops [json_list $flops] \

@@ -18,9 +18,12 @@ set feeder_rows {2 1}                   ;# rows of registers, then free rows, in
 # global routing and a clock tree pushed 100 ps later by detours, so the strips are 10.8 um.
 # The gap between the tile rows keeps four tapped rows for repeaters of the nets that cross the array
 # on M7: unrepeated, a 350 um crossing reached 561 ps of slew against the 320 ps limit.
+# The eight SRAMs stand in one column, 225 um tall in a die over 320 um tall, with their pins facing
+# the FIFO channel beside the tiles. Two columns side by side left 8.5 um more of east strip, which
+# held the top at 58.5% utilization.
 set top_layout {
     columns 4 rows 2 column_gap 0.864 row_gap 2.16
-    sram_columns 2 sram_gap 0.864 sram_channel 3.456 sram_row_gap 0.04
+    sram_columns 1 sram_gap 4.32 sram_channel 3.456 sram_row_gap 0.04
     feeder_density 0.70 strip_min 10.8
 }
 set core_margins {left 1.296 right 1.296 bottom 1.08 top 1.08}
@@ -31,15 +34,24 @@ set tap_distance 25
 
 # POWER GRID
 # M1 rails and M5/M6 straps serve the strips; M7 crosses the tiles onto their M6 pins; M8 and M9 are
-# the mesh, whose M9 straps carry the bump sites. The SRAMs get M5 straps across their M4 pins.
+# the mesh, whose M9 straps carry the bump sites. The SRAMs get a mesh of their own from M5 to M7.
+# M8 and M9 carry no signals, so their straps (at most 2 um wide) take 80% of each layer. At 40%,
+# the SRAM column read 3.4% of VDD drop, 42 um east of the nearest VDD bumps, with each SRAM drawing
+# 6.2 mW (its Liberty power on the workload and the 2 mW that sign-off adds).
 set rail_layers {M1 M2}
 set rail_width 0.018
-set strap_width {M5 0.12 M6 0.288 M7 0.544 M8 1.6 M9 1.6}
+set strap_width {M5 0.12 M6 0.288 M7 0.544 M8 2.0 M9 2.0}
 set strap_spacing {M5 0.072 M6 0.096}
-set strap_pitch {M5 10.8 M6 10.8 M7 10.8 M8 8.0 M9 8.0}
-set sram_strap {width 0.12 spacing 0.6 pitch 2.16}
+set strap_pitch {M5 10.8 M6 10.8 M7 10.8 M8 5.0 M9 5.0}
+set sram_straps {
+    M5 {width 0.408 spacing 0.672 pitch 2.16}
+    M6 {width 0.288 spacing 0.096 pitch 2.16}
+    M7 {width 0.544 spacing 0.544 pitch 4.32}
+}
 set cut_pitch {M6 0.078 M7 0.078 M8 0.114}
+# Bumps a rail every 50 um, each on a 16 um pad that lands on every M9 strap of its rail beneath it.
 set bump_pitch 50
+set bump_pad 16
 set bump_layer M9
 
 # PLACEMENT
