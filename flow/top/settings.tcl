@@ -35,12 +35,13 @@ set tap_distance 25
 # POWER GRID
 # M1 rails and M5/M6 straps serve the strips; M7 crosses the tiles onto their M6 pins; M8 and M9 are
 # the mesh, whose M9 straps carry the bump sites. The SRAMs get a mesh of their own from M5 to M7.
-# M8 and M9 carry no signals, so their straps (at most 2 um wide) take 80% of each layer. At 40%,
-# the SRAM column read 3.4% of VDD drop, 42 um east of the nearest VDD bumps, with each SRAM drawing
-# 6.2 mW (its Liberty power on the workload and the 2 mW that sign-off adds).
+# M8 and M9 carry no signals, so their straps take 56% of each layer. At 40%, the SRAM column read 3.4%
+# of VDD drop, 42 um east of the nearest VDD bumps, with each SRAM drawing 6.2 mW (its Liberty power on
+# the workload and the 2 mW that sign-off adds). Straps of 1 um and wider need 1 um to the other rail's
+# over a long run, so 1.4 um straps on a 5 um pitch leave 1.1 um.
 set rail_layers {M1 M2}
 set rail_width 0.018
-set strap_width {M5 0.12 M6 0.288 M7 0.544 M8 2.0 M9 2.0}
+set strap_width {M5 0.12 M6 0.288 M7 0.544 M8 1.4 M9 1.4}
 set strap_spacing {M5 0.072 M6 0.096}
 set strap_pitch {M5 10.8 M6 10.8 M7 10.8 M8 5.0 M9 5.0}
 set sram_straps {
