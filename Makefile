@@ -13,6 +13,7 @@ include flow/gvd_tile.mk
 -include flow/gvd_top.mk
 include ci.mk
 include signoff.mk
+include tests/proofs/proofs.mk
 
 .PHONY: all clean-tile
 all: $(ALL_LEVELS)

@@ -148,7 +148,8 @@ bad-input-checks-tile bad-input-checks-top: bad-input-checks-%:
 # For the sign-off run, with make -k so that every check reports.
 .PHONY: own-checks
 own-checks: floorplan-check-tile floorplan-check-top slvt-check-tile slvt-check-top flow-report-tile \
-    flow-report-top flat-timing-tile flat-timing-top reset-check-tile reset-check-top scan-check-tile scan-check-top
+    flow-report-top flat-timing-tile flat-timing-top reset-check-tile reset-check-top scan-check-tile scan-check-top \
+    proof-lms-reset
 
 # CONTINUOUS INTEGRATION
 # make ci runs every step into build/checks/ci/STEP.log and closes with the counts. A step that fails is a
@@ -158,23 +159,23 @@ CI_DIR := build/checks/ci
 CI_JOBS ?= 4
 SIGNOFF_CORES ?= 2
 
-# Set to 1 to add the mutant run (from the first landing whose benches pass) and coverage (from RTL freeze).
+# Coverage runs at both levels from RTL freeze on. The tile's mutant run is always in. The top's repeats a
+# bench of several minutes for each mutant, which would take CI well past its half hour, so it joins with
+# MUTANTS=1 and in every sign-off run.
 MUTANTS ?= 0
-COVERAGE ?= 0
-SIGNOFF_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)$(if $(filter 1,$(COVERAGE)),$(comma)coverage)
-
-# The tile's benches pass, so its mutant run and coverage are always in. The top's mutant run is still
-# open (signoff/pending): every mutant repeats a bench of about four minutes, so it joins with MUTANTS=1.
+comma := ,
 SIGNOFF_CHECKS_TILE := lock,design,bench,mutants,coverage
+SIGNOFF_CHECKS_TOP := lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+SIGNOFF_CORES_TOP ?= 4
 
 CI_STEPS := model bench_tile bench_top \
     flow_tile_place early_tile floorplan_check_tile flow_tile slvt_check_tile flow_report_tile equiv_tile \
     flow_top_place early_top floorplan_check_top flow_top slvt_check_top flow_report_top equiv_top \
-    bad_inputs_tile bad_inputs_top
+    bad_inputs_tile bad_inputs_top proof_lms_reset
 
 ci_model := cd model && python3 -m pytest -q -p no:cacheprovider
 ci_bench_tile := signoff run signoff/gvd_tile.toml -j $(SIGNOFF_CORES) --only $(SIGNOFF_CHECKS_TILE) --out build/checks/signoff/gvd_tile.bench
-ci_bench_top := signoff run signoff/gvd_top.toml -j $(SIGNOFF_CORES) --only $(SIGNOFF_CHECKS) --out build/checks/signoff/gvd_top.bench
+ci_bench_top := signoff run signoff/gvd_top.toml -j $(SIGNOFF_CORES_TOP) --only $(SIGNOFF_CHECKS_TOP) --out build/checks/signoff/gvd_top.bench
 ci_flow_tile_place := $(MAKE) --no-print-directory tile-place
 ci_flow_tile := $(MAKE) --no-print-directory tile-final
 ci_early_tile := signoff run signoff/gvd_tile.toml -j $(SIGNOFF_CORES) --early build/gvd_tile/placed.def --out build/checks/signoff/gvd_tile.early
@@ -191,6 +192,7 @@ ci_flow_report_top := $(MAKE) --no-print-directory flow-report-top
 ci_equiv_top := $(MAKE) --no-print-directory top-equiv
 ci_bad_inputs_tile := $(MAKE) --no-print-directory bad-input-checks-tile
 ci_bad_inputs_top := $(MAKE) --no-print-directory bad-input-checks-top
+ci_proof_lms_reset := $(MAKE) --no-print-directory proof-lms-reset
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
