@@ -707,18 +707,18 @@ two row heights (0.54 µm), so that mirrored copies stay on the row grid.
 
 ::
 
-   north edge: configuration pins                          clk_fabric
-   +------+---------------------------------------+----------------+
-   |      | north strip: buses, agents, registers |    handler     |
-   |  W   +---------+---------+---------+---------+----+-----+-----+
-   |      | tile 4  | tile 5  | tile 6  | tile 7  |SRAM|FIFO |SRAM |
-   |  f   |   MX    |   MX    |   MX    |   MX    | MY |     | R0  |
-   |  e   +---------+---------+---------+---------+ x4 |     | x4  |
-   |  e   | tile 0  | tile 1  | tile 2  | tile 3  |    |     |     |
-   |  d   |   R0    |   R0    |   R0    |   R0    |    |     |     |
-   |      +---------+---------+---------+---------+----+-----+-----+
-   |      | south strip: buses, agents, registers                  |
-   +------+--------------------------------------------------------+
+   north edge: configuration pins                      clk_fabric
+   +------+---------------------------------------+------------+
+   |      | north strip: buses, agents, registers |  handler   |
+   |  W   +---------+---------+---------+---------+------+-----+
+   |      | tile 4  | tile 5  | tile 6  | tile 7  | FIFO |SRAM |
+   |  f   |   MX    |   MX    |   MX    |   MX    |      | R0  |
+   |  e   +---------+---------+---------+---------+      | x8  |
+   |  e   | tile 0  | tile 1  | tile 2  | tile 3  |      |     |
+   |  d   |   R0    |   R0    |   R0    |   R0    |      |     |
+   |      +---------+---------+---------+---------+------+-----+
+   |      | south strip: buses, agents, registers              |
+   +------+----------------------------------------------------+
    clk_core at the south-west corner; south edge: scan, rst_core_n
 
 Sizes
@@ -761,13 +761,16 @@ the plan's average).
 
 We size the strips from their contents and give the rest to the tiles.
 
-* East strip: two columns of four SRAMs side by side, 2 x 8.36 = 16.7 µm,
-  and a FIFO channel of about 3.3 µm between them, 20 µm in all. The west
-  column is mirrored MY, so the pins of both columns (M4, on one long
-  edge) face the channel. A column is 4 x 28 = 112 µm tall. Eight in one
-  column would be 224 µm, taller than the core. M1 to M4 are blocked over
-  each SRAM, so the FIFO logic of each port lies in the channel and above
-  and below the columns, and its wires cross the SRAMs on M5 and above.
+* East strip: at first two columns of four SRAMs side by side, 2 x 8.36 =
+  16.7 µm, and a FIFO channel of about 3.3 µm between them, 20 µm in all,
+  because eight in one column (224 µm) would be taller than the estimated
+  core. The measured tiles made the core over 320 µm tall, so the eight
+  SRAMs now stand in one column, port 0 at the south, placed R0 with their
+  pins (M4, on the west edge) facing a FIFO channel of 4.32 µm between the
+  tiles and the column. The strip is 13.0 µm wide, 8.2 µm less than with
+  two columns. M1 to M4 are blocked over each SRAM, so the FIFO logic of
+  each port lies in the channel and above and below the column, and its
+  wires cross the SRAMs on M5 and above.
 * West strip: the feeders hold about 645 flops a port (input, channel and
   tile registers, 4 x 16 x 8 deskew entries, settings and the decision
   register), about 5,150 in all. That is about 1,900 µm² of scan flops,
@@ -799,9 +802,11 @@ tracks. The strips went to 9.72 µm, which left about 10% spare (run
 record Top clock tree, routing and merged GDS). The M2 rails that the
 final power grid adds took those tracks again (1,951 overflows in global
 routing at 9.72 µm), so the strips are now 10.8 µm (run record Top on
-the one-tap tile). These strips, the two SRAM columns and the feeders
-cap the top's utilization at 59.7% in this floorplan, against the 62%
-target.
+the one-tap tile). With the two SRAM columns these strips and the
+feeders capped the top's utilization at 59.7%. With one SRAM column and
+the tile reshaped to its measured strips, the top measured 60.8% placed
+and 61.1% after routing (floorplan check on the build of the one-column
+floorplan), against the 62% target.
 
 The tile pins take a small part of the tile's outer edge (about 120 signal
 pins on 61.5 µm). The top can cross a tile only on M7, which is vertical.
