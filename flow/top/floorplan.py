@@ -282,26 +282,29 @@ def place_pins(figures, report):
 
 
 def bump_sites(figures, report):
-    """Feed points of each rail: bumps on a square array, VDD and VSS half a pitch apart."""
+    """Feed points of each rail: bumps on a staggered array, VDD and VSS alternating in every column."""
     settings = figures["settings"]
     die = figures["layout"]["die"]
     pitch = settings["bump_pitch"]
     pad = settings["bump_pad"]
 
-    # Both rails together form an array of half the pitch, centred on the die, whose outer sites are
-    # at least a quarter pitch inside the edge. VDD takes the even sites, VSS the odd ones.
+    # Both rails together take every other site of a square array of half the pitch, centred on the die,
+    # whose outer pads stay 1 um inside the edge, so that the feeders on the west edge and the SRAM
+    # column on the east edge each lie under a column of pads. Along each column the rails alternate,
+    # so every column carries both; each rail keeps one bump per pitch squared.
     def sites(length):
-        count = int((length - pitch / 2) // (pitch / 2)) + 1
+        count = int((length - pad - 2.0) // (pitch / 2)) + 1
         start = (length - (count - 1) * pitch / 2) / 2
         return [start + index * pitch / 2 for index in range(count)]
 
     columns, rows = sites(die[2]), sites(die[3])
+    occupied = [(i, j) for i in range(len(columns)) for j in range(len(rows)) if (i + j) % 2 == 0]
     lines = []
     for net, parity in (("VDD", 0), ("VSS", 1)):
         straps = figures["straps"][net]
         if not straps:
             sys.exit(f"floorplan: no {settings['bump_layer']} straps of {net}")
-        bumps = [(x, y) for x in columns[parity::2] for y in rows[parity::2]]
+        bumps = [(columns[i], rows[j]) for i, j in occupied if (i + j) // 2 % 2 == parity]
         points = []
         for x_bump, y_bump in bumps:
             # A bump lands on every strap of its rail under its pad, at the pad's centre and edges.
@@ -312,7 +315,7 @@ def bump_sites(figures, report):
                 reach = math.sqrt(max((pad / 2) ** 2 - (x - x_bump) ** 2, 0.0))
                 for dy in sorted({-reach, 0.0, reach}):
                     points.append((x, y_bump + dy))
-        report.append(f"bumps {net}: {len(columns[parity::2])} x {len(rows[parity::2])} sites at {pitch:.0f} um "
+        report.append(f"bumps {net}: {len(bumps)} sites of a {len(columns)} x {len(rows)} array at {pitch / 2:.0f} um "
                       f"on {settings['bump_layer']}, {len(points)} feed points under {pad:.0f} um pads")
         items = ", ".join(f'["{settings["bump_layer"]}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{items}]")

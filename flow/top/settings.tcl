@@ -35,10 +35,8 @@ set tap_distance 25
 # POWER GRID
 # M1 rails and M5/M6 straps serve the strips; M7 crosses the tiles onto their M6 pins; M8 and M9 are
 # the mesh, whose M9 straps carry the bump sites. The SRAMs get a mesh of their own from M5 to M7.
-# M8 and M9 carry no signals, so their straps take 56% of each layer. At 40%, the SRAM column read 3.4%
-# of VDD drop, 42 um east of the nearest VDD bumps, with each SRAM drawing 6.2 mW (its Liberty power on
-# the workload and the 2 mW that sign-off adds). Straps of 1 um and wider need 1 um to the other rail's
-# over a long run, so 1.4 um straps on a 5 um pitch leave 1.1 um.
+# M8 and M9 carry no signals, so their straps take 56% of each layer. Straps of 1 um and wider need
+# 1 um to the other rail's over a long run, so 1.4 um straps on a 5 um pitch leave 1.1 um.
 set rail_layers {M1 M2}
 set rail_width 0.018
 set strap_width {M5 0.12 M6 0.288 M7 0.544 M8 1.4 M9 1.4}
@@ -50,7 +48,10 @@ set sram_straps {
     M7 {width 0.544 spacing 0.544 pitch 4.32}
 }
 set cut_pitch {M6 0.078 M7 0.078 M8 0.114}
-# Bumps a rail every 50 um, each on a 16 um pad that lands on every M9 strap of its rail beneath it.
+# One bump a rail for every 50 x 50 um, each on a 16 um pad that lands on every M9 strap of its rail
+# beneath it. With whole columns of one rail, the SRAM column (6.2 mW an SRAM: its Liberty power on the
+# workload and the 2 mW that sign-off adds) stood 42 um east of the nearest VDD column and read 2.51%
+# of VDD drop; with the rails alternating in every column and pads out to the edges, 1.91%.
 set bump_pitch 50
 set bump_pad 16
 set bump_layer M9
