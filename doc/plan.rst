@@ -724,92 +724,86 @@ two row heights (0.54 µm), so that mirrored copies stay on the row grid.
 Sizes
 -----
 
-The areas below are the first planning estimates, from before the first
-synthesis. The layout now sizes the tile and the die from the measured
-area (section Size and the sizing parameter), and the runs in ``runs/``
-record the results. The estimates are kept here because the strip
-widths and the bump pitch were first derived from them. The SRAM outline is the kit's (8.36 x 28.0 µm, 229.3 µm² in its Liberty).
-The first column uses the plan's area estimates. The second adds the
-look-ahead at the middle of its estimate (17,500 cells at 0.111 µm² a cell,
-the plan's average).
+The first planning estimates came before any synthesis. We kept them only
+because the first strip widths and the bump pitch were derived from them.
+The layout now sizes the tile and the die from the measured areas (section
+Size and the sizing parameter), and the floorplan scripts recompute every
+figure below from each netlist. The SRAM outline is the kit's (8.36 x
+28.0 µm, 229.3 µm² in its Liberty, 234.1 µm² by its LEF outline, which
+the utilization check counts).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Quantity
-     - Plan estimate
-     - With look-ahead
+     - First estimate
+     - Measured at RTL freeze
    * - Tile cells
      - 4,100 µm²
-     - 6,040 µm²
+     - 9,345.1 µm² routed (9,289.7 µm² in sign-off)
    * - Tile core at 66%
-     - 4,100 / 0.66 = 6,210 µm²
-     - 9,150 µm²
+     - 6,210 µm²
+     - 14,034.6 µm² (66.6% used)
    * - Top cells, SRAMs
-     - 3,000 µm², 8 x 229.3 = 1,835 µm²
-     - same
+     - 3,000 µm², 1,835 µm²
+     - 5,190.3 µm² routed, 1,872.6 µm²
    * - Counted at the top
-     - 8 x 4,100 + 3,000 + 1,835 = 37,635 µm²
-     - 53,155 µm²
+     - 37,635 µm²
+     - 81,823.7 µm²
    * - Top core at 62%
-     - 37,635 / 0.62 = 60,700 µm²
-     - 85,730 µm²
-   * - Core at 1.3:1
-     - sqrt(1.3 x 60,700) = 281 x 216 µm
-     - 334 x 257 µm
+     - 60,700 µm²
+     - 133,857.0 µm² (61.1% used)
+   * - Die
+     - 281 x 216 µm
+     - 419.904 x 322.920 µm
+
+The measured figures come from the floorplan check of the build at the
+freeze commit (``make floorplan-check-tile floorplan-check-top``), after
+routing. The cell areas include the clock tree, the repair buffers and the
+tap cells, and exclude fillers.
 
 We size the strips from their contents and give the rest to the tiles.
 
-* East strip: at first two columns of four SRAMs side by side, 2 x 8.36 =
-  16.7 µm, and a FIFO channel of about 3.3 µm between them, 20 µm in all,
-  because eight in one column (224 µm) would be taller than the estimated
-  core. The measured tiles made the core over 320 µm tall, so the eight
-  SRAMs now stand in one column, port 0 at the south, placed R0 with their
-  pins (M4, on the west edge) facing a FIFO channel of 4.32 µm between the
-  tiles and the column. The strip is 13.0 µm wide, 8.2 µm less than with
-  two columns. M1 to M4 are blocked over each SRAM, so the FIFO logic of
-  each port lies in the channel and above and below the column, and its
-  wires cross the SRAMs on M5 and above.
-* West strip: the feeders hold about 645 flops a port (input, channel and
-  tile registers, 4 x 16 x 8 deskew entries, settings and the decision
-  register), about 5,150 in all. That is about 1,900 µm² of scan flops,
-  and about 2,100 µm² with the deskew muxes. Over the 216 µm height this
-  needs 12 µm at a local density of 80%, which the strip's regular shift
-  registers allow. The feeders' area is the first figure to check once the
-  top is placed.
-* Gaps: 1.0 µm between columns and 1.08 µm between the rows, for the
-  tiles' halos.
-* Tiles: 4 w = 281 - 12 - 20 - 3 x 1.0, so w = 61.5 µm, and
-  h = 6,210 / 61.5 = 101.0 µm, which is 187 double rows (100.98 µm).
-* North and south strips: (216 - 2 x 100.98 - 1.08) / 2 = 6.5 µm each.
+* East strip: 12.96 µm. The eight SRAMs stand in one column, port 0 at
+  the south, placed R0 with their pins (M4, on the west edge) facing a
+  FIFO channel of 4.32 µm between the tiles and the column. The column is
+  225 µm tall in a core of 320.8 µm. Two columns side by side, the first
+  plan, left 8.5 µm more of east strip and held the top at 58.5%. M1 to M4
+  are blocked over each SRAM, so the FIFO logic of each port lies in the
+  channel and above and below the column, and its wires cross the SRAMs
+  on M5 and above.
+* West strip: 14.69 µm. The feeders hold about 645 flops a port (input,
+  channel and tile registers, 4 x 16 x 8 deskew entries, settings and the
+  decision register), about 5,150 in all. At a local density of 70% they
+  need 14.2 µm over the core's height.
+* North and south strips: 11.34 µm each. Every net between the west strip
+  and the rest of the top leaves through these strips, because the tiles
+  block M2 to M6. The first global route counted 780 such nets against
+  665 tracks at 7.56 µm. At 9.72 µm they routed until the M2 rails took
+  about one M2 track in eight (1,951 overflows in global routing). The
+  floorplan gives them at least 10.8 µm, and the row grid rounds that up.
+* Gaps: 0.864 µm between columns and 2.16 µm between the rows. The row gap
+  keeps four tapped rows for the repeaters of the nets that cross the
+  array on M7.
+* Tiles: 96.768 x 147.960 µm, the tile core sized from its own cell area
+  with a growth of 1.08 over the scan netlist at 66%, and shaped so that
+  four tiles across and two up, with these strips and gaps, give the top
+  its 1.3:1 outline. The height is 274 double rows.
 
-The north and south strips are the tightest resource. At the worst cut of
-a strip (between the first and second tile) about 195 wires cross: samples
-and decisions of the tiles further east (3 x 46), the decoded bytes of the
-tile to the west (9), the request and acknowledge toggles and the status
-and data of the response (20 an agent), and the broadcast request
-(write flag, address and data, 28). A 6.5 µm strip offers 6.5 x (1/0.048 + 1/0.064) = 237 tracks on M4
-and M6 and about 180 more on M2, which the strip's cells share. With the
-look-ahead the tiles grow and the strips shrink to about 5 µm. The first
-global route of the top decides. If it overflows, we widen these strips at
-the cost of the tiles' aspect.
-
-The first global route did stop, at 7.56 µm strips. Every net between the
-west strip and the rest of the top leaves through the north and south
-strips, because the tiles block M2 to M6, and 780 such nets met 665
-tracks. The strips went to 9.72 µm, which left about 10% spare (run
-record Top clock tree, routing and merged GDS). The M2 rails that the
-final power grid adds took those tracks again (1,951 overflows in global
-routing at 9.72 µm), so the strips are now 10.8 µm (run record Top on
-the one-tap tile). With the two SRAM columns these strips and the
-feeders capped the top's utilization at 59.7%. With one SRAM column and
-the tile reshaped to its measured strips, the top measured 60.8% placed
-and 61.1% after routing (floorplan check on the build of the one-column
-floorplan), against the 62% target.
+At the worst cut of a north or south strip (between the first and second
+tile) about 195 wires cross: samples and decisions of the tiles further
+east (3 x 46), the decoded bytes of the tile to the west (9), the request
+and acknowledge toggles and the status and data of the response (20 an
+agent), and the broadcast request (write flag, address and data, 28). An
+11.34 µm strip offers 11.34 x (1/0.048 + 1/0.064) = 413 tracks on M4 and
+M6, and about 300 more on M2, which the strip's cells and rails share.
+On the build at the freeze commit, global routing left 5 gcell edges over
+the adjusted capacity by 5 tracks in all, each with free tracks, and the
+router finished with no violation.
 
 The tile pins take a small part of the tile's outer edge (about 120 signal
-pins on 61.5 µm). The top can cross a tile only on M7, which is vertical.
+pins on 96.8 µm). The top can cross a tile only on M7, which is vertical.
 
 Pin edges
 ---------
@@ -826,71 +820,118 @@ Pin edges
 Clocking
 ========
 
-The PLL output reaches ``clk_core`` at the south-west corner, and the
-root buffer stands there. From it a buffered trunk follows the south strip
-eastward and the west strip northward into the north strip. Its taps feed
-the clock pin of each tile, at the middle of the tile's outer edge, and the
-registers in the strips. Each tile pin is clocked ahead of the top's own
-registers by that tile's internal latency, as measured on the hardened
-tile, so that the registers of both levels see the edge together.
-``clk_fabric`` comes in at the north-east corner and reaches only the east
-strip and the handler.
+The PLL output reaches ``clk_core`` at the south-west corner. The tree
+builder first builds a tree behind each clock gate on its own, then one
+tree from each clock port, which reaches the clock pin of every tile (at
+the middle of the tile's outer edge) and the registers in the strips.
+Each tile pin is clocked ahead of the top's own registers by that tile's
+internal latency, as its timing view gives it, so that the registers of
+both levels see the edge together. Built in one pass, the gated feeder
+lines came out 90 ps behind the free registers. ``clk_fabric`` comes in at
+the north-east corner and reaches only the east strip and the handler.
 
 The limits are 650 ps of insertion from the port to any register, 120 ps
-of skew across the hierarchy and 60 ps within a tile. We share them out as
-follows (estimates until the first clock tree).
+of skew across the hierarchy and 60 ps within a tile. We first shared them
+out as 250 ps for the top's trunk, 350 ps for the tile's tree and 50 ps of
+margin, and the skew as 60 ps within a tile, 30 ps between the eight tile
+pins once each is advanced by its tile's latency, and 30 ps for the top's
+own registers. The measured trees leave more room in the tile and use
+more in the top.
 
-* The farthest ``clk_core`` sinks are tile 7's pin and the FIFO write side
-  of ports 4 to 7, about 216 + 270 = 490 µm of trunk from the root. At an
-  estimated 35 ps per 100 µm of repeated trunk at the slow corner, plus
-  the root and tap buffers, that is about 230 ps. The top's trunk gets
-  250 ps.
-* The tile's own tree gets 350 ps from its pin to its registers.
-* 650 - 250 - 350 = 50 ps is left as margin.
-* Skew: 60 ps within a tile, at most 30 ps between the eight tile clock
-  pins once each is advanced by its tile's latency, and 30 ps for the top's
-  own registers, which must lie within 15 ps of the tiles' arrival window
-  on either side. 60 + 30 + 30 = 120 ps.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - First budget
+     - Measured
+     - Limit
+   * - Tile tree, pin to registers
+     - 350 ps
+     - 229.3 ps
+     -
+   * - ``clk_core`` insertion across the hierarchy
+     - 600 ps
+     - 545.2 ps
+     - 650 ps
+   * - Skew across the hierarchy (slow, fast)
+     - 120 ps
+     - 21.2 ps, 24.4 ps
+     - 120 ps
+   * - Skew within a tile (slow, fast)
+     - 60 ps
+     - 9.5 ps, 11.9 ps
+     - 60 ps
+   * - ``clk_fabric`` insertion, skew (slow)
+     -
+     - 237.1 ps, 9.7 ps
+     - 650 ps, 120 ps
+
+The measured figures come from the flat timing check (``make
+flat-timing-tile flat-timing-top``) on the build at the freeze commit,
+late at the slow corner with the constraints' derates. The top's part of
+the insertion is therefore about 316 ps. The top's tree reaches each tile
+pin early by the latency of the tile's timing view, so the tiles'
+registers and the top's own see the edge within the skew above. The tile
+view's latency comes from the routed tile. A top balanced to a view of
+the tile before routing would carry that view's error into hold at the
+top.
 
 Power grid and IR drop
 ======================
 
-* Tile: rails on M1, straps on M5 and M6, and the supply pins on M6. The
-  tile uses nothing above M6.
-* Top: M8 and M9 form the mesh, M7 straps cross the tiles and land on their
-  M6 supply pins, and M5 straps run across the SRAMs' M4 pins.
+* Tile: rails on M1 and M2 under every row, straps on M5 and M6 at a
+  5.4 µm pitch, and the supply pins on the M6 straps. The tile uses
+  nothing above M6.
+* Top: rails on M1 and M2 and M5/M6 straps in the strips, M7 straps
+  across the tiles landing on their M6 supply pins, and M8 and M9 straps
+  of 1.4 µm on a 5 µm pitch for each rail as the mesh. The top's supply
+  pins are its M9 straps. Each SRAM gets a mesh of its own from M5 straps
+  across its M4 pins up to M7, which the core grid's M8 straps cross.
 
 The drops of the two levels add, so the specification's 3% per rail is
 shared out as 0.75% for the tile and 2.25% for the top. At the typical
 corner (0.70 V, where the drop is analysed) that is 5.25 mV and 15.75 mV.
-The SRAMs count 2 mW each.
+Sign-off counts each SRAM at its Liberty power on the workload plus the
+2 mW of the specification, about 6.2 mW an SRAM.
 
-In the top's analysis each rail is fed only at bump sites on its M9 straps,
-never along the whole length of a strap, so the bump pitch sets the top's
-drop. We derive the
-pitch from the estimated power density of about 2 W/mm².
+In the top's analysis each rail is fed only at bump sites on its M9
+straps, never along the whole length of a strap, so the bump pitch sets
+the top's drop. We derived the pitch from an estimated power density of
+about 2 W/mm².
 
-1. Current density: 2 W/mm² / 0.70 V = 2.86 A/mm², or 2.86 µA/µm². Over a
-   core of 0.061 mm² that is about 122 mW and 174 mA a rail.
-2. Mesh: M8 and M9 straps of 1.6 µm with one strap pair every 8 µm, so
-   each rail covers a fifth of each layer. At about 0.35 ohm a square on
-   M8 and M9 (the kit's extraction rules) the mesh acts as a sheet of about
-   0.35 / 0.2 = 1.75 ohm a square per rail.
-3. A rail fed at points on a square array of pitch *p*, each feeding a cell
-   of area p², is treated as a disc of radius R = p / sqrt(pi) fed at its
+1. Current density: 2 W/mm² / 0.70 V = 2.86 A/mm², or 2.86 µA/µm².
+2. Mesh: one strap pair of each rail every 5 µm on M8 and M9, so each
+   rail covers 28% of each layer. At 0.40 ohm a square on M8 and M9 (the
+   kit's extraction rules) the mesh acts as a sheet of about 0.40 / 0.28
+   = 1.4 ohm a square per rail.
+3. A rail fed at points on an array of pitch *p*, each feeding a cell of
+   area p², is treated as a disc of radius R = p / sqrt(pi) fed at its
    centre through a contact of radius r0. The drop at its edge is
-   j R_s p² / (2 pi) x (ln(R / r0) - 1/2). We take r0 = 0.8 µm, a single
-   point on one strap.
+   j R_s p² / (2 pi) x (ln(R / r0) - 1/2). A 16 µm pad lands on three or
+   four straps of its rail, so we take r0 = 8 µm.
 4. We give the mesh half of the top's share, 7.9 mV, and leave the other
    half to the M7 straps, the vias and the strips' lower layers. The
-   formula reaches 7.9 mV at p = 56 µm.
-5. We choose 50 µm for each rail, VDD and VSS offset by half a pitch in both
-   directions. The mesh then drops about 6.1 mV (0.87%). The core holds
-   about 6 x 4 sites a rail.
+   formula reaches 7.9 mV at p = 94 µm and gives 1.2 mV at 50 µm. We keep
+   50 µm, one bump a rail for every 50 x 50 µm, because the load is not
+   uniform (below).
 
-This is a first-order model. The first IR analysis of the top measures the
-mesh part. Because the drop scales about with p², a measured mesh drop X
-at 50 µm gives the largest pitch as 50 x sqrt(7.9 mV / X).
+The bumps stand on a square array of 25 µm, centred on the die with the
+outer pads 1 µm inside its edge, of which every other site carries a
+bump. Along each column the rails alternate, so every column and every
+row carries both rails. The array has 17 x 13 sites, 56 of them VDD and
+55 VSS.
+
+The first-order model misses the layout's load, which is not uniform.
+The tiles draw their current through their own pins, and the top's own
+load is concentrated in the strips and the SRAM column on the east edge.
+With whole columns of one rail, the SRAM column lay 42 µm east of the
+nearest VDD column and read 2.51% of VDD drop, a miss. With the rails
+alternating in every column and pads out to the edges, sign-off on the
+top's build at the freeze commit reads 1.91% on VDD (at the FIFO of
+port 6, beside the SRAM column) and 1.80% on VSS. The tile's sign-off
+reads 0.34% on VDD and 0.35% on VSS, so the block's worst sum is 2.26%
+against 3%.
 
 Timing targets
 ==============
@@ -1016,7 +1057,7 @@ layout runs record them in ``runs/``. The floorplan scripts recompute the
 outlines from each netlist.
 
 * Tile: the netlist's cell area, with the scan flops' extra area, times a
-  growth factor of 1.10 for placement and repair, plus the tap cells, over
+  growth factor of 1.08 for placement and repair, plus the tap cells, over
   the 66% target. The tile's width and height are chosen so that four
   tiles across and two up, with the strips and gaps of the top, give the
   top's 1.3:1 outline.
@@ -1024,14 +1065,59 @@ outlines from each netlist.
   tiles' cells and the SRAMs, plus the tap cells, over the 62% target, at
   1.3:1. The core then grows by whole double rows until the west strip
   holds the feeders at 70% local density and the north and south strips
-  reach 9.72 µm.
+  reach 10.8 µm.
 
-The recorded layouts are all at three taps. The tile at the RTL of commit
-c661e74 had a die of 112.320 x 178.740 µm (run record Tile with the
-shortened paths). The last top, built on an earlier tile of 108.432 x
-172.8 µm, had a die of 480.816 x 369.900 µm (run record Top clock tree,
-routing and merged GDS). The layout at one tap is not recorded yet, and
-its outlines will come from the same scripts.
+RTL freeze
+----------
+
+The RTL is frozen at commit 995a23a, the last commit that changed
+``rtl/``. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and coverage runs in CI at both levels.
+The measured areas below come from the build of the frozen RTL (the
+floorplan check after routing) and the tile's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Measured
+   * - Tile cell area
+     - 9,345.1 µm² routed, 9,289.7 µm² in sign-off
+   * - Top's own cell area
+     - 5,190.3 µm² routed
+   * - SRAMs
+     - 8 x 229.3 = 1,834.4 µm² (Liberty), 8 x 234.1 = 1,872.6 µm² (LEF
+       outline)
+   * - Counted at the top
+     - 5,190.3 + 8 x 9,345.1 + 1,872.6 = 81,823.7 µm²
+
+At the specification's utilizations and 1.3:1 these areas give the
+following outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Core at the target
+     - At 1.3:1
+     - Built
+   * - Tile, 66%
+     - 14,159 µm²
+     - 135.7 x 104.4 µm
+     - core 95.904 x 146.340 µm, die 96.768 x 147.960 µm
+   * - Top, 62%
+     - 131,974 µm²
+     - core 414.2 x 318.6 µm, die 416.8 x 320.8 µm
+     - core 417.312 x 320.760 µm, die 419.904 x 322.920 µm
+
+The tile is not built at 1.3:1. Its shape is chosen so that four tiles
+across and two up, with the strips and gaps, give the top its 1.3:1
+outline, which the specification sets for the block. The top's die is
+3.1 µm wider and 2.1 µm taller than the 62% outline, because the strips
+are sized from their contents and every dimension rounds up to the row
+and track grids. The top measures 61.1% (section Floorplan).
 
 Verification plan
 =================

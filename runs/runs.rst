@@ -251,3 +251,23 @@ included. Runs on provisional tile views are estimates.
      - 0
      - 123,798
      - gvd_top_fext1
+   * - Top, one SRAM column, 2 µm M8/M9 straps
+     - top
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 293
+     -
+     - gvd_top_one_column
+   * - Top, one SRAM column, 1.4 µm straps
+     - top
+     - final and GDS
+     - +38.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 121,605
+     - gvd_top_one_column
