@@ -8,33 +8,44 @@ its coefficients by sign-sign LMS. The top (`gvd_top`) registers and deskews the
 decoded bytes of each port in a two-clock FIFO on a `fakeregfile_64x64` SRAM, and handles
 configuration on a 400 MHz fabric clock. The hard macro is built on ASAP7.
 
-<img src="runs/gvd_top_fext1_routed.png" width="480" alt="Routed top: two rows of four tiles, the feeder strip on the west edge and the SRAM columns on the east edge">
+<img src="runs/gvd_top_final.png" width="480" alt="Routed top: two rows of four tiles, the feeder strip on the west edge and the SRAM column on the east edge">
 
-**Status: not signed off.** The tile signs off (SIGNOFF PASS, `runs/gvd_tile_signoff.txt`). The top
-was rebuilt on a new floorplan (one SRAM column, reshaped tile, bumps on pads) and routes with no router
-DRC violation, and its own checks pass, but its whole sign-off has not been run on this floorplan yet.
+**Status: signed off at both levels.** The tile and the top each give SIGNOFF PASS in a whole run of
+the sign-off command, in both modes (`func` and `shift`), on the build of commit `578e6a8`
+(`runs/gvd_tile_signoff.txt`, `runs/gvd_top_signoff.txt`, `runs/signoff.csv`), and the project's
+own checks pass on that build. The top's mutant check passed with five survivors, which are still
+being answered with better tests or proofs (Open items).
+
+**RTL freeze.** The RTL is frozen at commit `995a23a`, the last commit that changed `rtl/`. From
+here on an RTL change needs a reason from a report, a review finding or a failing test, and coverage
+runs in CI at both levels. The specification (`doc/plan.rst`, section RTL freeze) gives the measured
+areas and the outlines that 66% and 62% give at 1.3:1: a tile of 9,345.1 um2 of cells (9,289.7 um2 in
+sign-off), the top's own 5,190.3 um2, SRAMs 8 x 229.3 um2, a tile core of 14,159 um2 and a top core of
+131,974 um2 (414.2 x 318.6 um at 1.3:1). The built die is 419.904 x 322.920 um.
 
 ## Targets and results
 
-Tile figures come from its sign-off at commit `b66ee99`. Top figures marked (flow) or (own check) come from the build at commit `bc4a497`; the others are from the top's last whole sign-off, on the earlier floorplan at commit `a43dba9` (records under `runs/`).
+Figures come from the whole sign-off runs of both levels on the build of commit `578e6a8`, unless
+marked (flow) for the flow's own report or (own check) for the project's scripts on the same build.
 FEXT_TAPS is 1, the value of the sizing parameter nearest the planned tile size
 (`runs/gvd_tile_synth.rst`).
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C (hold at FF) | 889 ps | setup +31.7 ps, hold +15.4 ps | setup +38.7 ps, hold +10.2 ps (flow) | sign-off (slack), flow report |
-| ACS loop slack, each of eight instances | >= 0 | | +43.0 ps (all eight, own check) | flat timing (`make flat-timing-top`) |
-| Clock insertion | <= 650 ps | 219 ps | 545.2 ps across the hierarchy (own check) | sign-off, flat timing |
-| Clock skew | <= 60 ps in a tile, <= 120 ps across | 14 ps | 9.5 ps in each tile, 21.2 ps across (own check) | sign-off, flat timing |
-| Port registers near the mean clock arrival | 44.45 ps (5% of the period) | 8.1 ps | 61 ps on 3 of 382 registers on the earlier floorplan (miss, not yet measured again) | sign-off (clocks) |
-| Utilization | 66% tile, 62% top | 66.6% | 61.1% after routing on the new floorplan (own check) | floorplan check |
-| Outline | 1.3:1, wider than tall | 96.8 x 148.0 um | 419.9 x 322.9 um | floorplan |
-| SLVT share | <= 35% of cells | 27% | 4% | SLVT check |
-| Static IR drop, 2 mW per SRAM | 0.75% tile + 2.25% top | 0.38% | 2.03% VDD, 1.71% VSS with 2 um M8/M9 straps; not yet measured at 1.4 um | sign-off (ir) |
+| Core clock at SS, 0.63 V, 100 C (hold at FF) | 889 ps | setup +31.7 ps, hold +15.4 ps | setup +71.3 ps, hold +9.9 ps | sign-off (slack) |
+| ACS loop slack, each of eight instances | >= 0 | +43.0 ps | +43.0 ps in all eight (own check) | flat timing (`make flat-timing-top`) |
+| Clock insertion | <= 650 ps | 229.3 ps (own check) | 545.2 ps across the hierarchy (own check) | flat timing |
+| Clock skew | <= 60 ps in a tile, <= 120 ps across | 9.5 ps (own check) | 9.5 ps in each tile, 21.2 ps across (own check) | flat timing |
+| Port registers near the mean clock arrival | 44.45 ps (5% of the period) | 8.1 ps | 11.4 ps | sign-off (clocks) |
+| Utilization | 66% tile, 62% top | 66.6% | 61.1% (own check) | floorplan check |
+| Outline | 1.3:1, wider than tall | 96.768 x 147.960 um | 419.904 x 322.920 um, 1.300:1 | floorplan |
+| SLVT share | <= 35% of cells | 20.9% | 3.6% | SLVT check |
+| Static IR drop, 2 mW per SRAM | 0.75% tile + 2.25% top | 0.35% | 1.91% VDD, 1.80% VSS | sign-off (ir) |
+| Power at TT on the workload | | 45.95 mW | 433.4 mW, tiles included | sign-off (power) |
 | Throughput | 8 bits a cycle a port | 8.000 | 8.000 | bench workload |
-| Cells | plan 37,000 a tile, 28,000 top | 63,784 | 20,763 of its own | synthesis |
-| DRC, LVS | clean | clean | earlier floorplan: LVS clean, DRC 0 in the sign-off deck; new floorplan: router DRC 0 | sign-off (decks), flow |
-| Mutants, coverage | 85% / 70% caught, 90% lines and branches | 100% / 95%, 100% / 100% | mutants and coverage passed in runs of those checks alone on commit `995a23a` | sign-off |
+| Cells | plan 37,000 a tile, 28,000 top | 63,784 | 20,718 of its own | synthesis |
+| DRC, LVS | clean | clean | clean | sign-off (decks) |
+| Mutants, coverage | 85% / 70% caught, 90% lines and branches | 100% / 95%, 100% / 100% | 86.7% / 95%, 100% / 100% | sign-off |
 
 ## Layout of the repository
 
@@ -58,11 +69,15 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's tests, the benches of both levels under the sign-off command (lock, design,
-bench, and at the tile also mutants and coverage), the flow at full size through detailed routing at both levels, the early sign-off check on
-each placed level, equivalence of each level's last netlist with the RTL, and the project's own
-floorplan, SLVT and flow-report checks. `make` builds every level from synthesis to its hand-off
-views (GDS, LEF, SS, TT and FF Liberty, netlist, SPEF, SDC) under `build/`, and `make signoff`
-rebuilds everything and runs the sign-off command on the tile, then the top, then the own checks.
+bench and coverage at both levels, and mutants at the tile), the flow at full size through detailed
+routing at both levels, the early sign-off check on each placed level, equivalence of each level's
+last netlist with the RTL, the project's own floorplan, SLVT and flow-report checks, each check's
+bad-input case, and the proof `make proof-lms-reset`. `make` builds every level from synthesis to its
+hand-off views (GDS, LEF, SS, TT and FF Liberty, netlist, SPEF, SDC) under `build/`. `make signoff`
+rebuilds everything and runs the sign-off command on the tile, then the top, then the own checks
+(`make own-checks`: floorplan and utilization, SLVT share, flow reports, flat timing with the ACS
+loops and the clock insertion and skew, the four-state reset simulations and the scan shift
+simulations on both levels' netlists, and the proof).
 
 Tools needed: the four flow tools named in `tools/README.rst`, OpenROAD and KLayout for pictures and
 the GDS merge, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Python 3 with the packages
@@ -71,17 +86,19 @@ Only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-- The top's whole sign-off has not been run on the new floorplan. Its static IR drop was 2.03% (VDD)
-  and 1.71% (VSS) with 2 um M8/M9 straps, which broke the router's wide-metal spacing, and the straps are
-  now 1.4 um, so the drop must be measured again.
-- Port skew at the top (`signoff/pending`): three feeder input registers of port 0 sat on a leaf buffer
-  55 ps late on the earlier floorplan; it has not been measured on the new one.
+- The top's mutant check passed its bars (26 of 30 and 19 of 20 caught), and five mutants survived:
+  a clock-gate enable held at 1 and a `loaded` flag held at 1 in the partial sums, two prefix terms
+  of the adders in the package, and the register port's status with `request_valid` held at 1
+  (`runs/gvd_top_signoff.txt`). Each needs a better test or a proof that no output can show it. The
+  tile's survivor 107 is proved unobservable by `make proof-lms-reset`.
 - The top's mutant run is not part of CI (`make ci MUTANTS=1` adds it), because each mutant repeats a
-  bench of several minutes.
-- The plan's sections Sizes, Clocking and Power grid and IR drop still give the figures of the earlier
-  floorplan, and the RTL freeze is not yet declared.
+  bench of several minutes. It runs in every whole sign-off.
+- The top's floorplan (one SRAM column) departs from the fix of review row R2 (two columns), and this
+  change has not been through a review of the kind in `doc/design_review.rst`.
+- Sign-off's deck ran on 36 of the tile's 150 windows and 278 of the top's 1,386 (its own sampling),
+  and 264,722 markers of the top lie in 14 rules that stock blocks break too, which it does not judge.
 
 Sizes differ from the first plan: a tile is 63,784 cells at one FEXT tap (the plan's 37,000 left out
-the look-ahead of the lag-2 symbol) and the top has 20,763 cells of its own. The specification
+the look-ahead of the lag-2 symbol) and the top has 20,718 cells of its own. The specification
 (`doc/plan.rst`) gives the measured figures, and the design review (`doc/design_review.rst`) says
 which test or run covers each finding.
