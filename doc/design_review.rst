@@ -8,17 +8,27 @@ below is a fault shown with a failing case, and each has been fixed in the
 Guangxi-VD plan. A later review of the plan found two more cases in the
 handling of gaps and resets (S1 and S2).
 
-The last column names the test or run that covers the row. A bench run
-marked passed passed in sign-off's bench check (``signoff run --only
-lock,design,bench``) on the RTL of commit de17742, which runs all nine
-runs of the tile bench and all eight runs of the top bench. A layout
-figure names its run record in ``runs/``, and those records are at three
-FEXT taps. "To come" means that the test or run does not exist yet, has
-not yet passed, or has not been recorded at the tile's present size.
+The last column names the test or run that covers the row, with its figure
+and the run that made it. Every figure is at one FEXT tap (``FEXT_TAPS`` =
+1 since commit de17742).
+
+* A tile bench run marked passed passed in the tile's sign-off at commit
+  b66ee99 (SIGNOFF PASS). There sign-off's bench check passed 12 of 12
+  items on the RTL, and its gate-level check 18 of 18 items on the
+  netlists. The tile's RTL, bench and cases have not changed since.
+* A top bench run marked passed passed in the top's whole sign-off at
+  commit 578e6a8 (SIGNOFF PASS). There sign-off's bench check passed 13
+  of 13 items on the RTL, with every run in the form that commit e7c8abd
+  gave it (the deskew_live run, an access in the first cycle after each
+  reset, overflow clears while words are dropped), and its gate-level
+  check 18 of 18 items on the netlists.
+* A flow figure comes from the flow's own reports on the build of commit
+  578e6a8, whose layout equals that of commits e7ff3d6 and bc4a497. An
+  own-check figure names its make target and was read on that build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 27 7 25 36
 
    * - Row
      - Failing case
@@ -35,10 +45,16 @@ not yet passed, or has not been recorded at the tile's present size.
        branches before the decision, stage B continues per survivor after it.
        Placed timing sets where L ends, and the tile's cells are re-planned after
        the first synthesis.
-     - Placed slow-corner timing of the tile with scan, clock gates, OCV and
-       uncertainty: +14.9 ps placed and +20.9 ps routed on extracted wires at
-       three taps (run record Tile with the shortened paths), at one tap to
-       come. The flat ACS-loop report over all eight instances: to come
+     - Slow-corner timing of the tile with scan, clock gates, OCV and
+       uncertainty. The tile's sign-off at commit b66ee99 gave +31.7 ps of
+       setup slack at SS and +15.4 ps of hold slack at FF. The flow of
+       commit e7ff3d6 gives +30.5 ps placed and +27.7 ps routed on
+       extracted wires. The flat ACS-loop report over all eight instances
+       (``make flat-timing-top``) gave +43.0 ps in all eight on the build
+       of commit bc4a497, with all 32 of its items met (commit e7ff3d6).
+       The top's sign-off at commit 578e6a8 gave +71.3 ps of setup slack
+       at SS and +9.9 ps of hold slack at FF, with the tiles timed by
+       their views
    * - R2
      - With a 12 µm central spine and four columns, a 272 x 209 µm outline
        leaves about 20 µm for both strips. The feeders need about 13 µm and the
@@ -49,10 +65,18 @@ not yet passed, or has not been recorded at the tile's present size.
        over the top's core. Strip widths follow measured areas. The SRAMs stand
        in two side-by-side columns around one FIFO channel, the west column
        mirrored MY.
-     - The utilization script on the routed top and the floorplan check in
-       CI. The last routed top measured 59.2% against 62% (run record Top
-       clock tree, routing and merged GDS), a miss, and the top at one tap is
-       to come
+     - The present top departs from the last sentence of the fix. Since
+       commit b9682da the eight SRAMs stand in one column in the east
+       strip, placed R0 with their pins (M4, on the west edge) facing a
+       FIFO channel of 4.32 µm between the tiles and the column
+       (Guangxi-VD plan, section Sizes). Utilization is counted as the fix
+       says. The floorplan check (``make floorplan-check-top``, also a CI
+       step) measured 60.8% placed and 61.1% after routing against 62%
+       with its tolerance of 2 points, on the build of commit bc4a497.
+       With two SRAM columns the last routed top reached 58.5% (run
+       record Top on the one-tap tile). The top's sign-off at commit
+       578e6a8 passed on the one-column floorplan (run record Top with one
+       SRAM column)
    * - R3
      - At the west end of the spine, samples, decisions, tile register ports and
        handshakes of eight ports need 896 or more horizontal wires, against 770
@@ -61,10 +85,14 @@ not yet passed, or has not been recorded at the tile's present size.
      - Tiles face their pins outward (R0 in the south row, MX in the north row)
        so each row's buses use its own outer strip, which has no cap. Agents sit
        next to their tile's pins, and one broadcast bus carries the request.
-     - Global route of the top without overflow, and the layout picture:
-       no overflow once the strips were 9.72 µm, routed with no router
-       violation (run record Top clock tree, routing and merged GDS), at one
-       tap to come
+     - Global route of the top and the layout picture. The flow of commit
+       e7ff3d6 places the tiles as the fix says. Its global route left an
+       overflow of 1,016 before rerouting, then 5 gcell edges over the
+       adjusted capacity, and 14 after the repairs before detailed
+       routing, all with free tracks.
+       The detailed router then ended with no violation, and the routing
+       check of the top's sign-off at commit 578e6a8 passed 6 of 6 items.
+       The routed picture of this floorplan is ``runs/gvd_top_final.png``
    * - R4
      - The feeders drop samples during a core reset, so the tile never advances
        and its gated registers never see the reset. They hold X after power-up
@@ -72,9 +100,23 @@ not yet passed, or has not been recorded at the tile's present size.
      - high
      - The synchronous reset is ORed into every clock-gate enable, and the
        configuration write into the enable of each gated coefficient register.
-     - The tile bench's reset run (core resets in mid-traffic, checked
-       against the model in every cycle) and the top bench's core_reset run,
-       passed. The four-state reset simulation: to come, no recorded run
+     - The coefficient registers share one gate, whose enable also takes a
+       write to any coefficient (Guangxi-VD plan, section Scan and clock
+       gating). The tile bench's reset run (core resets in mid-traffic,
+       checked against the model in every cycle) and the top bench's
+       core_reset run, passed. The four-state reset simulation exists
+       (``make reset-check-tile`` and ``make reset-check-top``, each on the
+       RTL and on the level's last netlist) and is one of the own checks of
+       ``make signoff``. It checks that the valid and ready flags are known
+       once reset has acted, not the gated registers themselves. On the
+       build of commit 578e6a8 it passed at both levels on RTL and netlist
+       (tile: dec_valid, dat_valid and cfg_rvalid known in all 71 cycles;
+       top: dec_valid, dat_valid, cfg_in_ready and cfg_out_valid known in
+       all 104 cycles). The tile's mutant run leaves one control mutant
+       alive (107, the reset of the LMS sample line held off).
+       ``make proof-lms-reset`` proves by k-induction that the sample line's
+       entries written since reset, the decisions and the history are the
+       same without that reset (the tile's sign-off at commit b66ee99)
    * - R5
      - A request caught in flight by ``rst_core_n`` gets an error answer. The
        agent then lines its acknowledge up with a synchronized request that still
@@ -84,8 +126,8 @@ not yet passed, or has not been recorded at the tile's present size.
        cross-domain reset synchronizers, and no request crosses while either end
        is in reset.
      - The top bench's core_reset run: a write in flight at three delays
-       before the core reset, each answered once and the register read back
-       after the release, passed
+       (0, 3 and 8 core cycles) before the core reset, each answered once
+       and the register read back after the release, passed
    * - R6
      - Reading only into an empty output register costs three fabric cycles a
        word. That is 133 M words/s against the 140.6 M written, and with
@@ -93,8 +135,9 @@ not yet passed, or has not been recorded at the tile's present size.
      - medium
      - A read starts whenever the FIFO holds a word and the output register is
        empty or being taken, which reaches 200 M words/s.
-     - The top bench's workload run with ``dat_ready`` high: overflow flag 0
-       on every port and a throughput figure of 8.000, passed
+     - The top bench's workload run with ``dat_ready`` high: overflow flag
+       0 on every port, passed. Its throughput figure was 8 in sign-off's
+       bench check in the run record Top on the one-tap tile
    * - R7
      - A core reset with ``dat_ready`` low and a word on offer drops
        ``dat_valid`` within three fabric cycles, so the word vanishes without a
@@ -131,9 +174,10 @@ not yet passed, or has not been recorded at the tile's present size.
      - medium
      - A model of our own with the Liberty pins: two clocks, masked writes that
        replace, and X when one word is read and written in one cycle.
-     - The top bench's workload run, whose streams of about 320 words a
-       port pass every FIFO's 64 addresses five times, passed. Gate-level simulation of the top: to
-       come
+     - The top bench's workload run, whose streams of 2,600 samples a port
+       (325 words) pass every FIFO's 64 addresses about five times, passed.
+       Gate-level simulation of the top in its sign-off at commit 578e6a8
+       passed 18 of 18 items
    * - R11
      - Bytes still in the deskew lines and the pipeline, and a partial last
        word, hold the throughput figure to about 7.97 against a target of 8.
@@ -141,7 +185,9 @@ not yet passed, or has not been recorded at the tile's present size.
      - The figure is measured over a steady-state window, and samples go on for
        at least 30 + *d* + 8 cycles after the window closes.
      - The ``FIGURE port_bits_per_cycle`` line of the workload runs of both
-       benches, 8.000, passed
+       benches, passed. Sign-off's bench figure was 8 for the tile (its
+       sign-off at commit b66ee99) and 8 for the top (its sign-off at
+       commit 578e6a8)
    * - R12
      - With an exchange stage of its own after the ACS, stage B would see the
        survivors a symbol late, and the lag-2 terms would take the wrong
@@ -149,8 +195,11 @@ not yet passed, or has not been recorded at the tile's present size.
      - medium
      - Metrics, decisions, the exchange, the partial sums and the look-ahead
        selection are all written by the ACS on one edge.
-     - All nine tile bench runs, each checked against the model at every
-       output in every cycle, passed
+     - The RTL departs from this fix. On that edge the exchange takes only
+       each state's newest point and its decision, and the older entries
+       follow one advance later (Guangxi-VD plan, section Implementation).
+       All nine tile bench runs, each checked against the model at every
+       output in every cycle, passed on the RTL and on the netlists
    * - S1
      - A gap in ``smp_valid`` made the tile deliver one byte and one decision
        twice.
@@ -176,10 +225,14 @@ are compared (1,784 + 892 = 2,676, beyond the 2,047 that the compare
 allows). The corrected bound of 128 + 2 x 892 = 1,912 is derived in the
 Guangxi-VD plan, section State metrics and the modulo compare. The tile
 bench's wrap run drives the largest spread that a search found at one
-tap, 1,441, and passed. The bound is not reached by that drive, so the
-run shows the compare right on the worst drive found, not on the bound.
+tap, 1,441, and passed in the tile's sign-off at commit b66ee99. The bound
+is not reached by that drive, so the run shows the compare right on the
+worst drive found, not on the bound.
 
 The tile's implementation departs from the plan's stage table in three
-ways (Guangxi-VD plan, section Implementation). These departures have not
-been through a review of this kind. The tile bench covers them at the
-ports only, by its comparison with the model in every cycle.
+ways (Guangxi-VD plan, section Implementation). The top's floorplan has
+departed from the fix of R2 since commit b9682da. These departures have
+not been through a review of this kind. The tile bench covers the first
+three at the ports only, by its comparison with the model in every cycle.
+The one-column floorplan signs off (the top's sign-off at commit
+578e6a8), which covers its results but is no review of the change.
