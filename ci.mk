@@ -149,7 +149,7 @@ bad-input-checks-tile bad-input-checks-top: bad-input-checks-%:
 .PHONY: own-checks
 own-checks: floorplan-check-tile floorplan-check-top slvt-check-tile slvt-check-top flow-report-tile \
     flow-report-top flat-timing-tile flat-timing-top reset-check-tile reset-check-top scan-check-tile scan-check-top \
-    proof-lms-reset
+    proofs
 
 # CONTINUOUS INTEGRATION
 # make ci runs every step into build/checks/ci/STEP.log and closes with the counts. A step that fails is a
@@ -171,7 +171,7 @@ SIGNOFF_CORES_TOP ?= 4
 CI_STEPS := model bench_tile bench_top \
     flow_tile_place early_tile floorplan_check_tile flow_tile slvt_check_tile flow_report_tile equiv_tile \
     flow_top_place early_top floorplan_check_top flow_top slvt_check_top flow_report_top equiv_top \
-    bad_inputs_tile bad_inputs_top proof_lms_reset
+    bad_inputs_tile bad_inputs_top proofs
 
 ci_model := cd model && python3 -m pytest -q -p no:cacheprovider
 ci_bench_tile := signoff run signoff/gvd_tile.toml -j $(SIGNOFF_CORES) --only $(SIGNOFF_CHECKS_TILE) --out build/checks/signoff/gvd_tile.bench
@@ -192,7 +192,7 @@ ci_flow_report_top := $(MAKE) --no-print-directory flow-report-top
 ci_equiv_top := $(MAKE) --no-print-directory top-equiv
 ci_bad_inputs_tile := $(MAKE) --no-print-directory bad-input-checks-tile
 ci_bad_inputs_top := $(MAKE) --no-print-directory bad-input-checks-top
-ci_proof_lms_reset := $(MAKE) --no-print-directory proof-lms-reset
+ci_proofs := $(MAKE) --no-print-directory proofs
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
