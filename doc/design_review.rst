@@ -17,7 +17,8 @@ and the run that made it. Every figure is at one FEXT tap (``FEXT_TAPS`` =
   items on the RTL, and its gate-level check 18 of 18 items on the
   netlists. The tile's RTL, bench and cases have not changed since.
 * A top bench run marked passed passed in the top's whole sign-off at
-  commit 578e6a8 (SIGNOFF PASS). There sign-off's bench check passed 13
+  commit f9219a0 (SIGNOFF PASS), and in one at commit 578e6a8 before the
+  workload's carry sample. There sign-off's bench check passed 13
   of 13 items on the RTL, with every run in the form that commit e7c8abd
   gave it (the deskew_live run, an access in the first cycle after each
   reset, overflow clears while words are dropped), and its gate-level
@@ -52,7 +53,7 @@ and the run that made it. Every figure is at one FEXT tap (``FEXT_TAPS`` =
        extracted wires. The flat ACS-loop report over all eight instances
        (``make flat-timing-top``) gave +43.0 ps in all eight on the build
        of commit bc4a497, with all 32 of its items met (commit e7ff3d6).
-       The top's sign-off at commit 578e6a8 gave +71.3 ps of setup slack
+       The top's sign-off at commit f9219a0 gave +71.3 ps of setup slack
        at SS and +9.9 ps of hold slack at FF, with the tiles timed by
        their views
    * - R2
@@ -91,7 +92,7 @@ and the run that made it. Every figure is at one FEXT tap (``FEXT_TAPS`` =
        adjusted capacity, and 14 after the repairs before detailed
        routing, all with free tracks.
        The detailed router then ended with no violation, and the routing
-       check of the top's sign-off at commit 578e6a8 passed 6 of 6 items.
+       check of the top's sign-off at commit f9219a0 passed 6 of 6 items.
        The routed picture of this floorplan is ``runs/gvd_top_final.png``
    * - R4
      - The feeders drop samples during a core reset, so the tile never advances
@@ -176,7 +177,7 @@ and the run that made it. Every figure is at one FEXT tap (``FEXT_TAPS`` =
        replace, and X when one word is read and written in one cycle.
      - The top bench's workload run, whose streams of 2,600 samples a port
        (325 words) pass every FIFO's 64 addresses about five times, passed.
-       Gate-level simulation of the top in its sign-off at commit 578e6a8
+       Gate-level simulation of the top in its sign-off at commit f9219a0
        passed 18 of 18 items
    * - R11
      - Bytes still in the deskew lines and the pipeline, and a partial last
@@ -187,7 +188,7 @@ and the run that made it. Every figure is at one FEXT tap (``FEXT_TAPS`` =
      - The ``FIGURE port_bits_per_cycle`` line of the workload runs of both
        benches, passed. Sign-off's bench figure was 8 for the tile (its
        sign-off at commit b66ee99) and 8 for the top (its sign-off at
-       commit 578e6a8)
+       commit f9219a0)
    * - R12
      - With an exchange stage of its own after the ACS, stage B would see the
        survivors a symbol late, and the lag-2 terms would take the wrong
@@ -235,4 +236,4 @@ departed from the fix of R2 since commit b9682da. These departures have
 not been through a review of this kind. The tile bench covers the first
 three at the ports only, by its comparison with the model in every cycle.
 The one-column floorplan signs off (the top's sign-off at commit
-578e6a8), which covers its results but is no review of the change.
+f9219a0), which covers its results but is no review of the change.

@@ -1171,6 +1171,16 @@ bit 0 and gives it index 0. No decision produces such a code.
   share, and a CI check that compares the placed design and the flow
   settings with the floorplan and scan plan (utilization, blockages, pin
   sides, macro orientations, chain count and routing layers).
+* Proofs for mutants that no bench can catch, because they change no
+  output: a mutant that survives the benches gets a better test or a
+  proof (``make proofs``). The LMS sample line's lost reset, a prefix node
+  of the compare adder that the sign bit never uses, the partial sum's
+  gate held open or its loaded flag held set, and the register port's
+  status loaded between responses are each proved unobservable at the
+  top's outputs by k-induction, and each proof has a bad input that fails.
+  The top workload's port 0 carries one sample placed so that a decision
+  rests on a long carry in an estimate adder, which a search in the model
+  found.
 * Sign-off runs the benches on RTL and netlists, coverage, mutants,
   equivalence, clock-domain crossings, timing in both modes at both
   corners, the electrical limits, the layout, the power grid and IR drop,

@@ -72,3 +72,13 @@ Slack and DRC are the flow's own (setup at SS, hold at FF, the router's checker)
 floorplan check's after routing, IR and port skew sign-off's at SS. The 2 µm row's DRC is that of
 the rebuild, and its IR figures come from the run before it. Its slack was not kept. The last two
 rows share one layout, so their flow figures are the same.
+
+Sign-off
+========
+
+The top's whole sign-off on this layout gave SIGNOFF PASS, first at commit 578e6a8 and again at
+commit f9219a0 after the top workload gained the carry sample (``gvd_top_signoff.txt``). The
+figures were the same in both runs: setup +71.3 ps at SS, hold +9.9 ps at FF, port skew 11.4 ps,
+IR 1.91% and 1.80%, 433.4 mW at TT with the tiles' own runs counted. The mutant check caught 26
+and then 27 of 30 over all modules, and 19 of 20 in control logic. Its deck ran on 278 of the
+die's 1,386 windows, which is sign-off's own sample, and found no marker that it judges.

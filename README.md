@@ -11,10 +11,10 @@ configuration on a 400 MHz fabric clock. The hard macro is built on ASAP7.
 <img src="runs/gvd_top_final.png" width="480" alt="Routed top: two rows of four tiles, the feeder strip on the west edge and the SRAM column on the east edge">
 
 **Status: signed off at both levels.** The tile and the top each give SIGNOFF PASS in a whole run of
-the sign-off command, in both modes (`func` and `shift`), on the build of commit `578e6a8`
+the sign-off command, in both modes (`func` and `shift`), on the build of commit `f9219a0`
 (`runs/gvd_tile_signoff.txt`, `runs/gvd_top_signoff.txt`, `runs/signoff.csv`), and the project's
-own checks pass on that build. The top's mutant check passed with five survivors, which are still
-being answered with better tests or proofs (Open items).
+own checks and proofs pass on that build. Each mutant that survived the benches is answered by a
+better test or a proof that it changes no output (Open items).
 
 **RTL freeze.** The RTL is frozen at commit `995a23a`, the last commit that changed `rtl/`. From
 here on an RTL change needs a reason from a report, a review finding or a failing test, and coverage
@@ -25,7 +25,7 @@ sign-off), the top's own 5,190.3 um2, SRAMs 8 x 229.3 um2, a tile core of 14,159
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of both levels on the build of commit `578e6a8`, unless
+Figures come from the whole sign-off runs of both levels on the build of commit `f9219a0`, unless
 marked (flow) for the flow's own report or (own check) for the project's scripts on the same build.
 FEXT_TAPS is 1, the value of the sizing parameter nearest the planned tile size
 (`runs/gvd_tile_synth.rst`).
@@ -45,7 +45,7 @@ FEXT_TAPS is 1, the value of the sizing parameter nearest the planned tile size
 | Throughput | 8 bits a cycle a port | 8.000 | 8.000 | bench workload |
 | Cells | plan 37,000 a tile, 28,000 top | 63,784 | 20,718 of its own | synthesis |
 | DRC, LVS | clean | clean | clean | sign-off (decks) |
-| Mutants, coverage | 85% / 70% caught, 90% lines and branches | 100% / 95%, 100% / 100% | 86.7% / 95%, 100% / 100% | sign-off |
+| Mutants, coverage | 85% / 70% caught, 90% lines and branches | 100% / 95%, 100% / 100% | 90% / 95%, 100% / 100% | sign-off |
 
 ## Layout of the repository
 
@@ -72,7 +72,7 @@ It runs the model's tests, the benches of both levels under the sign-off command
 bench and coverage at both levels, and mutants at the tile), the flow at full size through detailed
 routing at both levels, the early sign-off check on each placed level, equivalence of each level's
 last netlist with the RTL, the project's own floorplan, SLVT and flow-report checks, each check's
-bad-input case, and the proof `make proof-lms-reset`. `make` builds every level from synthesis to its
+bad-input case, and the proofs (`make proofs`). `make` builds every level from synthesis to its
 hand-off views (GDS, LEF, SS, TT and FF Liberty, netlist, SPEF, SDC) under `build/`. `make signoff`
 rebuilds everything and runs the sign-off command on the tile, then the top, then the own checks
 (`make own-checks`: floorplan and utilization, SLVT share, flow reports, flat timing with the ACS
@@ -86,11 +86,13 @@ Only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-- The top's mutant check passed its bars (26 of 30 and 19 of 20 caught), and five mutants survived:
-  a clock-gate enable held at 1 and a `loaded` flag held at 1 in the partial sums, two prefix terms
-  of the adders in the package, and the register port's status with `request_valid` held at 1
-  (`runs/gvd_top_signoff.txt`). Each needs a better test or a proof that no output can show it. The
-  tile's survivor 107 is proved unobservable by `make proof-lms-reset`.
+- The top's mutant check catches 27 of 30 and 19 of 20. Its four survivors change no output of the top,
+  which `make proofs` shows by k-induction (a prefix node of the compare adder that the sign never
+  uses, the partial sum's gate held open or its loaded flag held set, and the register port's status
+  loaded between responses, which the agent never reads then). The fifth, a carry of an estimate
+  adder, is now caught by the top workload. The register port mutant does show at the tile's own
+  pins, and the tile bench's regmap run catches it there (a scratch run on a hand-mutated copy, not a
+  sign-off draw). The tile's survivor 107 is proved unobservable by `make proof-lms-reset`.
 - The top's mutant run is not part of CI (`make ci MUTANTS=1` adds it), because each mutant repeats a
   bench of several minutes. It runs in every whole sign-off.
 - The top's floorplan (one SRAM column) departs from the fix of review row R2 (two columns), and this
