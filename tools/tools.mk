@@ -22,7 +22,8 @@ SYNTHESIZE   = $(TOOL_ENV) SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) $(SYNTH_S
 
 # PLACE AND ROUTE
 # $(PNR) SCRIPT runs one Tcl stage and exits; OpenROAD commands and variables throughout.
-PNR = $(TOOL_ENV) $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS)
+# Stage scripts reach the tool's own commands through the procedures in tools/pnr_hooks.tcl.
+PNR = $(TOOL_ENV) PNR_HOOKS=tools/pnr_hooks.tcl $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS)
 
 # SIMULATION
 # $(SIM) -f FILES.f --top TB compiles and runs in four states; exit 1 on $$error.
