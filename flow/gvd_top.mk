@@ -23,6 +23,7 @@ gvd_top_MACRO_SLOW_LIBS := $(SRAM_LIB) $(TILE_VIEWS)/gvd_tile_ss.lib
 gvd_top_MACRO_TYPICAL_LIBS := $(SRAM_LIB) $(TILE_VIEWS)/gvd_tile_tt.lib
 gvd_top_MACRO_FAST_LIBS := $(SRAM_LIB) $(TILE_VIEWS)/gvd_tile_ff.lib
 gvd_top_MACRO_GDS := $(TILE_VIEWS)/gvd_tile.gds
+gvd_top_MACRO_FIGURES := $(TILE_VIEWS)/gvd_tile.spares
 # The kit's SRAM is a placeholder without layout, so its cell stays empty in the GDS.
 gvd_top_GDS_EMPTY := fakeregfile_64x64
 

@@ -35,6 +35,13 @@ CORNER_REACH = 10.0     # um from the south-west corner for clk_core
 SYNCHRONIZERS = {"gvd_sync": "capture", "gvd_reset_sync": "capture_n"}
 
 SCAN_FLOP = re.compile(r"^SDFH")
+FLOP = re.compile(r"^(SDFH|DFF)")
+
+# Spare groups are named spare_REGION_INDEX_CELL; they count towards no size figure. Their share of the
+# level's own cells and the farthest register from a spare flop are held to these bounds.
+SPARE = re.compile(r"^spare_([a-z]+)_(\d+)_")
+SPARE_SHARE = (0.005, 0.015)
+SPARE_REACH = {"gvd_tile": 20.0, "gvd_top": 40.0}
 CLOCK_GATE = re.compile(r"^ICG")
 EPSILON = 1e-3
 
@@ -132,8 +139,10 @@ def standard_cells(design, library):
     return cells
 
 
-def cell_area(design, library):
-    return sum(macro.width * macro.height for _, macro in standard_cells(design, library))
+def cell_area(design, library, spares=False):
+    """Area of the function's cells, or of the spare cells alone."""
+    return sum(macro.width * macro.height for component, macro in standard_cells(design, library)
+               if bool(SPARE.match(component.name)) == spares)
 
 
 def check_placed(report, design):
@@ -143,21 +152,26 @@ def check_placed(report, design):
 
 
 def utilization(level, design, library, tile_design):
+    """Utilization of the function's cells, and with the spare cells, over the core."""
     core = design.core(library)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     own = cell_area(design, library)
+    spare = cell_area(design, library, spares=True)
     area = own
     detail = f"cells {own:.1f} um2"
     if level == "gvd_top":
         tiles = [c for c in design.components.values() if c.master == TILE_MASTER]
         srams = [c for c in design.components.values() if c.master == SRAM_MASTER]
         tile_area = cell_area(tile_design, library)
+        spare += len(tiles) * cell_area(tile_design, library, spares=True)
         sram = library.macro(SRAM_MASTER)
         sram_area = len(srams) * sram.width * sram.height
         area = own + len(tiles) * tile_area + sram_area
         detail = (f"top cells {own:.1f} + {len(tiles)} tiles x {tile_area:.1f} + {len(srams)} SRAMs "
                   f"{sram_area:.1f} = {area:.1f} um2")
-    return area / core_area, f"{detail} over a core of {core_area:.1f} um2"
+    with_spares = (area + spare) / core_area
+    return area / core_area, (f"{detail} over a core of {core_area:.1f} um2 "
+                              f"({100 * with_spares:.1f}% with {spare:.1f} um2 of spare cells)")
 
 
 def check_utilization(report, level, design, library, tile_design, final_path):
@@ -176,6 +190,46 @@ def check_utilization(report, level, design, library, tile_design, final_path):
     report.item("utilization", abs(value - target) <= UTILIZATION_TOLERANCE + 1e-9,
                 f"{detail} is {100 * value:.1f}% after routing ({100 * placed:.1f}% at placement), "
                 f"target {100 * target:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f} points")
+
+
+def check_spares(report, level, design, library):
+    """Spare groups in every region that the settings name, about 1% of the own cells, and a spare flop
+    near every register."""
+    groups = {}
+    for name, component in design.components.items():
+        match = SPARE.match(name)
+        if match:
+            groups.setdefault((match.group(1), int(match.group(2))), []).append(component)
+    own = cell_area(design, library)
+    spare = cell_area(design, library, spares=True)
+    share = spare / own if own else 0.0
+    regions = sorted({region for region, _ in groups})
+    cells = sum(len(members) for members in groups.values())
+    report.item("spares: share of cell area", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                f"{cells} spare cells in {len(groups)} groups ({', '.join(regions) or 'no region'}), {spare:.1f} um2, "
+                f"{100 * share:.2f}% of {own:.1f} um2, bounds {100 * SPARE_SHARE[0]:.1f} to {100 * SPARE_SHARE[1]:.1f}%")
+
+    spare_flops = [c for members in groups.values() for c in members if FLOP.match(c.master)]
+    registers = [c for name, c in design.components.items() if FLOP.match(c.master) and not SPARE.match(name)]
+    if not spare_flops or not registers:
+        report.item("spares: reach of every register", False,
+                    f"{len(spare_flops)} spare flops, {len(registers)} registers")
+        return
+    def center(component):
+        x0, y0, x1, y1 = design.cell_rect(component, library)
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
+    points = [center(c) for c in spare_flops]
+    farthest, where = 0.0, None
+    for register in registers:
+        x, y = center(register)
+        distance = min(abs(x - px) + abs(y - py) for px, py in points)
+        if distance > farthest:
+            farthest, where = distance, register.name
+    reach = SPARE_REACH[level]
+    report.item("spares: reach of every register", farthest <= reach,
+                f"farthest register {where} is {farthest:.1f} um from a spare flop (Manhattan), limit {reach:.0f} um, "
+                f"{len(registers)} registers, {len(spare_flops)} spare flops")
 
 
 # PINS AND LAYERS
@@ -575,7 +629,7 @@ def check_chain_set(report, walker, design, label, chains, synchronizers):
     report.item(f"scan: {label} chains", not faults,
                 f"{len(chains)} chains from scan_in to scan_out" + (f"; {'; '.join(faults[:4])}" if faults else ""))
 
-    scan_flops = {name for name, c in design.components.items() if SCAN_FLOP.match(c.master)}
+    scan_flops = {name for name, c in design.components.items() if SCAN_FLOP.match(c.master) and not SPARE.match(name)}
     off = sorted(scan_flops - all_flops)
     report.item(f"scan: every {label} scan flop on a chain", not off,
                 f"{len(all_flops)} of {len(scan_flops)} scan flops on chains" + (f", first off: {off[0]}" if off else ""))
@@ -643,6 +697,7 @@ def main():
         check_settings(report, args.level, values, args.settings)
         check_placed(report, design)
         check_utilization(report, args.level, design, library, tile_design, args.final_def)
+        check_spares(report, args.level, design, library)
         check_pin_layers(report, args.level, design)
         netlist = Netlist(design, library)
         walker = ChainWalker(netlist, library)

@@ -3,13 +3,14 @@
 # reading $(DESIGN)_RTL, $(DESIGN)_PARAMS, $(DESIGN)_RESETS, $(DESIGN)_SDC_FUNC and $(DESIGN)_SDC_SHIFT.
 # A level with macros also sets $(DESIGN)_BLACKBOXES (hardened blocks kept as instances in synthesis),
 # $(DESIGN)_MACRO_LEFS, $(DESIGN)_MACRO_SLOW_LIBS, $(DESIGN)_MACRO_TYPICAL_LIBS, $(DESIGN)_MACRO_FAST_LIBS,
-# $(DESIGN)_MACRO_GDS and $(DESIGN)_GDS_EMPTY (masters without layout); all default to empty.
+# $(DESIGN)_MACRO_GDS, $(DESIGN)_GDS_EMPTY (masters without layout) and $(DESIGN)_MACRO_FIGURES (a block's
+# spare cell area, which its final stage writes); all default to empty.
 # Each stage reruns when the content of its inputs changes, not their dates: its stamp is rewritten
 # only then.
 
 STAMP = python3 flow/common/stamp.py
 FLOW_SCRIPTS = flow/common/open.tcl flow/common/report.tcl flow/common/vt.tcl flow/common/asap7.mk \
-    flow/common/level.mk tools/tools.mk
+    flow/common/level.mk tools/tools.mk tools/pnr_hooks.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -21,10 +22,11 @@ $(1)_MACROS = $$($(2)_MACRO_LEFS) $$($(2)_MACRO_SLOW_LIBS) $$($(2)_MACRO_TYPICAL
 $(1)_STAGE_ENV = DESIGN=$(2) RESULTS=build/$(2) LEVEL_DIR=$(3) FLOW_COMMON=flow/common \
     SDC_FUNC=$$($(2)_SDC_FUNC) SDC_SHIFT=$$($(2)_SDC_SHIFT) \
     MACRO_LEFS="$$($(2)_MACRO_LEFS)" MACRO_SLOW_LIBS="$$($(2)_MACRO_SLOW_LIBS)" \
-    MACRO_TYPICAL_LIBS="$$($(2)_MACRO_TYPICAL_LIBS)" MACRO_FAST_LIBS="$$($(2)_MACRO_FAST_LIBS)"
+    MACRO_TYPICAL_LIBS="$$($(2)_MACRO_TYPICAL_LIBS)" MACRO_FAST_LIBS="$$($(2)_MACRO_FAST_LIBS)" \
+    MACRO_FIGURES="$$($(2)_MACRO_FIGURES)"
 $(1)_RUN = mkdir -p build/$(2)/logs && env $$($(1)_STAGE_ENV) $$(PNR)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-place $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final
 
 # SYNTHESIS
 $(1)-synth: build/$(2)/synth.v
@@ -44,8 +46,8 @@ build/$(2)/synth.v: build/$(2)/stamps/synth
 
 # FLOORPLAN, POWER GRID AND PINS
 $(1)-floorplan: build/$(2)/1_floorplan.odb
-build/$(2)/stamps/floorplan: FORCE build/$(2)/synth.v $$($(1)_MACROS)
-	@$$(STAMP) $$@ build/$(2)/synth.v $$($(2)_SDC_FUNC) $$(FLOW_SCRIPTS) $$($(1)_MACROS) \
+build/$(2)/stamps/floorplan: FORCE build/$(2)/synth.v $$($(1)_MACROS) $$($(2)_MACRO_FIGURES)
+	@$$(STAMP) $$@ build/$(2)/synth.v $$($(2)_SDC_FUNC) $$(FLOW_SCRIPTS) $$($(1)_MACROS) $$($(2)_MACRO_FIGURES) \
 	    $(3)/floorplan.tcl $(3)/floorplan.py $(3)/pdn.tcl \
 	    --sections $$($(1)_SETTINGS) FLOORPLAN "POWER GRID"
 build/$(2)/1_floorplan.odb: build/$(2)/stamps/floorplan
@@ -64,7 +66,7 @@ build/$(2)/2_scan.odb: build/$(2)/stamps/scan
 $(1)-place: build/$(2)/placed.def
 build/$(2)/stamps/place: FORCE build/$(2)/2_scan.odb
 	@$$(STAMP) $$@ build/$(2)/2_scan.odb $$($(2)_SDC_FUNC) $$(FLOW_SCRIPTS) $$($(1)_MACROS) \
-	    flow/common/place.tcl flow/common/scan_chains.py flow/common/report.tcl \
+	    flow/common/place.tcl flow/common/spares.tcl flow/common/scan_chains.py flow/common/report.tcl \
 	    $$(wildcard $(3)/scan.tcl $(3)/scan_chains.py) \
 	    --sections $$($(1)_SETTINGS) PLACEMENT REPAIR ROUTING
 build/$(2)/placed.def: build/$(2)/stamps/place
@@ -80,13 +82,23 @@ build/$(2)/4_cts.odb: build/$(2)/stamps/cts
 	$$($(1)_RUN) flow/common/cts.tcl > build/$(2)/logs/cts.log 2>&1 || (tail -30 build/$(2)/logs/cts.log; exit 1)
 
 # ROUTING
-$(1)-route: build/$(2)/5_route.odb
+$(1)-route: build/$(2)/5_2_route.odb
 build/$(2)/stamps/route: FORCE build/$(2)/4_cts.odb
 	@$$(STAMP) $$@ build/$(2)/4_cts.odb $$($(2)_SDC_FUNC) $$(FLOW_SCRIPTS) $$($(1)_MACROS) \
 	    flow/common/route.tcl flow/common/report.tcl \
 	    --sections $$($(1)_SETTINGS) PLACEMENT REPAIR ROUTING
-build/$(2)/5_route.odb: build/$(2)/stamps/route
+build/$(2)/5_2_route.odb: build/$(2)/stamps/route
 	$$($(1)_RUN) flow/common/route.tcl > build/$(2)/logs/route.log 2>&1 || (tail -30 build/$(2)/logs/route.log; exit 1)
+
+# ECO ON THE ROUTED DATABASE
+# Violations left after routing are repaired on extracted wires, and the touched nets routed again.
+$(1)-eco: build/$(2)/5_3_eco.odb
+build/$(2)/stamps/eco: FORCE build/$(2)/5_2_route.odb
+	@$$(STAMP) $$@ build/$(2)/5_2_route.odb $$($(2)_SDC_FUNC) $$(FLOW_SCRIPTS) $$($(1)_MACROS) \
+	    flow/common/eco.tcl flow/common/report.tcl \
+	    --sections $$($(1)_SETTINGS) PLACEMENT REPAIR ROUTING
+build/$(2)/5_3_eco.odb: build/$(2)/stamps/eco
+	$$($(1)_RUN) flow/common/eco.tcl > build/$(2)/logs/eco.log 2>&1 || (tail -30 build/$(2)/logs/eco.log; exit 1)
 
 # A SCRIPT OF ONE'S OWN IN THE LEVEL'S SETTING
 # make PREFIX-run SCRIPT=file.tcl, for looking into a stage's database.
@@ -95,8 +107,8 @@ $(1)-run:
 
 # FINAL DATABASE, VIEWS AND GDS
 $(1)-final: build/$(2)/final/$(2).lib.done
-build/$(2)/stamps/final: FORCE build/$(2)/5_route.odb $$($(2)_MACRO_GDS)
-	@$$(STAMP) $$@ build/$(2)/5_route.odb $$($(2)_SDC_FUNC) $$(FLOW_SCRIPTS) $$($(1)_MACROS) $$($(2)_MACRO_GDS) \
+build/$(2)/stamps/final: FORCE build/$(2)/5_3_eco.odb $$($(2)_MACRO_GDS)
+	@$$(STAMP) $$@ build/$(2)/5_3_eco.odb $$($(2)_SDC_FUNC) $$(FLOW_SCRIPTS) $$($(1)_MACROS) $$($(2)_MACRO_GDS) \
 	    flow/common/final.tcl flow/common/final_report.tcl flow/common/views.tcl flow/common/gds.py \
 	    flow/common/report.tcl \
 	    --sections $$($(1)_SETTINGS) FINAL

@@ -1,3 +1,5 @@
+source $::env(PNR_HOOKS)
+
 # LIBRARIES
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -45,7 +47,7 @@ if {![info exists clock_tree_built]} {
 }
 if {$clock_tree_built} {
     if {[info exists extracted] && $extracted} {
-        extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+        extract_for_timing
     } else {
         estimate_parasitics -placement
     }
@@ -59,5 +61,5 @@ unset_case_analysis [get_ports scan_en]
 
 source $::env(LEVEL_DIR)/settings.tcl
 if {[info exists effort]} {
-    set_effort $effort
+    set_repair_effort $effort
 }

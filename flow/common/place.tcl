@@ -120,6 +120,14 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # TIMED GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
+# SPARE CELLS
+if {[info exists spare_pitch]} {
+    if {[file exists $::env(RESULTS)/floorplan_size.tcl]} {
+        source $::env(RESULTS)/floorplan_size.tcl
+    }
+    source $::env(FLOW_COMMON)/spares.tcl
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -43,5 +43,5 @@ proc stage_report {stage} {
     tee -file $reports/$stage.limits.txt {
         report_check_types -max_slew -max_capacitance -max_fanout -violators
     }
-    report_failing_paths -format tsv -file $reports/$stage.failing.tsv
+    report_failing_endpoints $reports/$stage.failing.tsv
 }

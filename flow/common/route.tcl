@@ -32,13 +32,4 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations
 
-# REPAIR ON ROUTED WIRES
-# Hold is repaired again on extracted wires, where the short scan paths from one flop to the next
-# come out a few ps faster than on the estimate; the touched nets are routed again. No SLVT cell is
-# added here, so the share stays as the global routes left it.
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
-check_antennas -report_file $reports/antenna.rpt
-
-write_db $::env(RESULTS)/5_route.odb
+write_db $::env(RESULTS)/5_2_route.odb

@@ -4,6 +4,8 @@ set libs [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $corner]
 set suffix [dict get {slow ss typical tt fast ff} $corner]
 set final $::env(RESULTS)/final
 
+source $::env(PNR_HOOKS)
+
 # LIBRARIES
 foreach lib $::env($libs) {
     read_liberty $lib
@@ -27,7 +29,7 @@ read_db $::env(RESULTS)/final.odb
 
 # PARASITICS
 source $::env(RC_TCL)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing
 
 # CONSTRAINTS
 # The view is timed without the input driver: the top adds its own, and a driver here would be

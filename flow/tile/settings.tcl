@@ -40,6 +40,14 @@ set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.72
 set place_seed 1
 set scan_chains 8
+# Spare groups of about 1.5 um2 on a 7 x 9 grid, 1% of the tile's cell area. No register is more than
+# 15 um (Manhattan) from a spare flop.
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_group {
+    INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_L 2
+}
+set spare_pitch {core {13.5 16.4}}
 
 # CLOCK TREE
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -94,8 +94,15 @@ proc macro_figures {macros master_name extra} {
         count [llength $instances] instances "{[join $instances {, }]}"] $extra]
 }
 
-# The tile's cells count by the area of its timing view, which is the tile's own cell area.
-set tile_cell_area [get_property [lindex [get_lib_cells */$tile_master] 0] area]
+# The tile's cells count by the area of its timing view, which is the tile's own cell area, less the
+# tile's spare cells, which its final stage gives apart.
+set tile_spare_area 0.0
+foreach path $::env(MACRO_FIGURES) {
+    if {[file rootname [file tail $path]] eq $tile_master} {
+        set tile_spare_area [dict get [exec cat $path] spare_area_um2]
+    }
+}
+set tile_cell_area [expr {[get_property [lindex [get_lib_cells */$tile_master] 0] area] - $tile_spare_area}]
 set tile [macro_figures $macros $tile_master [list cell_area $tile_cell_area]]
 set sram [macro_figures $macros $sram_master {}]
 

@@ -71,6 +71,15 @@ set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.85
 set place_seed 1
 set scan_chains 8
+# Spare groups as in the tile, 1% of the top's own cell area, densest in the feeder strip, which holds
+# most of the top's registers, then in the FIFO channel, along the bus strips and in the channel between
+# the tile rows, where the placer puts some agent and reset registers.
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_group {
+    INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_L 2
+}
+set spare_pitch {west {14 20} east {4 40} south {64 6} north {64 6} channel {64 2}}
 set scan_hook $::env(LEVEL_DIR)/scan.tcl
 # Seven core chains and one fabric chain, as the shift constraints time them.
 set scan_chain_ports {clk_core {64 65 66 67 68 69 70} clk_fabric {71}}

@@ -111,6 +111,14 @@ def unknown_cell(text):
     return re.sub(r"(^    - \S+ )INVx\w+", r"\1INVx99_ASAP7_75t_R", text, count=1, flags=re.M)
 
 
+def no_spares(text):
+    return text.replace("spare_", "sparx_")
+
+
+def spare_flops_in_corner(text):
+    return re.sub(r"^(    - spare_\S+ SDFH\S+ .*?\+ PLACED \( )\d+ \d+( \))", r"\g<1>0 0\2", text, flags=re.M)
+
+
 # CASES
 # (name, command maker, expected exit (0 for a control that must pass), text the output must hold)
 
@@ -138,6 +146,10 @@ def tile_cases():
         "MISSED scan: no tile chain ends on a synchronizer's first stage")
     yield ("floorplan: utilization", lambda: floorplan(placed, final=edited("rows_wide.def", final, widen_rows)), 1,
            "MISSED utilization")
+    yield ("floorplan: no spare cells", lambda: floorplan(edited("no_spares.def", placed, no_spares)), 1,
+           "MISSED spares: share of cell area")
+    yield ("floorplan: spare flops far from the registers", lambda: floorplan(
+        edited("spares_corner.def", placed, spare_flops_in_corner)), 1, "MISSED spares: reach of every register")
     yield ("floorplan: no routed DEF", lambda: floorplan(placed, final=WORK / "no_such_final.def"), 1,
            "so the finished level cannot be measured")
     yield ("floorplan: supply pin above M6", lambda: floorplan(edited("supply_m7.def", placed, supply_pin_m7)), 1,
