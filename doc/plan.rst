@@ -764,11 +764,39 @@ routing. The cell areas include the clock tree, the repair buffers and the
 tap cells, and exclude fillers.
 
 We size the strips from their contents and give the rest to the tiles.
+The table gives the figures before and after the strips were narrowed to
+the die-area goal of 133,700 µm² (run record Top outline at 62%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Quantity
+     - Before (build of f9219a0)
+     - After
+   * - West strip (feeders)
+     - 14.688 µm
+     - 14.688 µm
+   * - East strip (FIFO channel, SRAMs)
+     - 12.960 µm
+     - 12.960 µm
+   * - South and north strips
+     - 11.340 and 11.340 µm
+     - 8.100 and 8.640 µm
+   * - Tile
+     - 96.768 x 147.960 µm
+     - 95.904 x 149.580 µm
+   * - Die
+     - 419.904 x 322.920 µm = 135,595 µm²
+     - 416.448 x 320.220 µm = 133,355 µm²
+   * - Utilization, top and tile
+     - 61.1%, 66.6%
+     - 62.3%, 66.5% (62.9% and 67.1% with the spare cells)
 
 * East strip: 12.96 µm. The eight SRAMs stand in one column, port 0 at
   the south, placed R0 with their pins (M4, on the west edge) facing a
   FIFO channel of 4.32 µm between the tiles and the column. The column is
-  225 µm tall in a core of 320.8 µm. Two columns side by side, the first
+  225 µm tall in a core of 318.1 µm. Two columns side by side, the first
   plan, left 8.5 µm more of east strip and held the top at 58.5%. M1 to M4
   are blocked over each SRAM, so the FIFO logic of each port lies in the
   channel and above and below the column, and its wires cross the SRAMs
@@ -776,34 +804,86 @@ We size the strips from their contents and give the rest to the tiles.
 * West strip: 14.69 µm. The feeders hold about 645 flops a port (input,
   channel and tile registers, 4 x 16 x 8 deskew entries, settings and the
   decision register), about 5,150 in all. At a local density of 70% they
-  need 14.2 µm over the core's height.
-* North and south strips: 11.34 µm each. Every net between the west strip
-  and the rest of the top leaves through these strips, because the tiles
-  block M2 to M6. The first global route counted 780 such nets against
-  665 tracks at 7.56 µm. At 9.72 µm they routed until the M2 rails took
-  about one M2 track in eight (1,951 overflows in global routing). The
-  floorplan gives them at least 10.8 µm, and the row grid rounds that up.
+  need 14.3 µm over the core's height. This strip now sets the outline.
+* North and south strips: at least 8.1 µm each. Every net between the
+  west strip and the rest of the top runs along these strips, because the
+  tiles block M2 to M6, and the strips hold few cells (10% of their area
+  in the build of f9219a0). At the worst cut, beside the feeders, the
+  routed top of f9219a0 had 220 wires on M4 and M6 against 413 tracks in
+  11.34 µm. At 8.1 µm the strip offers 8.1 x (1/0.048 + 1/0.064) = 294
+  tracks, and the routed top has 195 wires there (211 in the north strip
+  of 8.64 µm, 315 tracks). Global routing leaves 33 gcell edges over the
+  adjusted capacity by one or two tracks, all at the south-west corner
+  where the feeder strip turns into the south strip, and the router
+  finishes with no violation. The row grid rounds the north strip up to
+  8.64 µm.
 * Gaps: 0.864 µm between columns and 2.16 µm between the rows. The row gap
   keeps four tapped rows for the repeaters of the nets that cross the
   array on M7.
-* Tiles: 96.768 x 147.960 µm, the tile core sized from its own cell area
+* Tiles: 95.904 x 149.580 µm, the tile core sized from its own cell area
   with a growth of 1.08 over the scan netlist at 66%, and shaped so that
   four tiles across and two up, with these strips and gaps, give the top
-  its 1.3:1 outline. The height is 274 double rows.
-
-At the worst cut of a north or south strip (between the first and second
-tile) about 195 wires cross: samples and decisions of the tiles further
-east (3 x 46), the decoded bytes of the tile to the west (9), the request
-and acknowledge toggles and the status and data of the response (20 an
-agent), and the broadcast request (write flag, address and data, 28). An
-11.34 µm strip offers 11.34 x (1/0.048 + 1/0.064) = 413 tracks on M4 and
-M6, and about 300 more on M2, which the strip's cells and rails share.
-On the build at the freeze commit, global routing left 5 gcell edges over
-the adjusted capacity by 5 tracks in all, each with free tracks, and the
-router finished with no violation.
+  its 1.3:1 outline. Narrower strips make the tile taller and narrower.
+  The height is 277 double rows.
 
 The tile pins take a small part of the tile's outer edge (about 120 signal
 pins on 96.8 µm). The top can cross a tile only on M7, which is vertical.
+
+Spare cells
+-----------
+
+Each level carries spare gates for metal-only changes. They stand in
+groups of eleven cells, 1.47 µm² a group, placed after the timed global
+placement and then legalized with the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cells of a group
+     - Use
+   * - ``TIELOx1``
+     - holds every input of the group low
+   * - 2 ``INVx2``, 2 ``NAND2x1``, 2 ``NOR2x1``
+     - logic
+   * - ``BUFx4``
+     - buffer
+   * - ``AO22x1``
+     - mux, with one of the group's inverters on its select
+   * - 2 ``SDFHx1`` (LVT)
+     - scan flops, clock, data, scan input and enable tied low
+
+The gates and the tie nets are dont_touch, so that repair neither sizes
+nor removes them. The flops are left free, because a dont_touch flop
+stops the clock tree builder. Spare flops are on no scan chain. A change
+takes a gate by cutting its inputs off the tie net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Level
+     - Placement
+     - Cells, area
+     - Farthest register
+   * - Tile
+     - a grid of 7 x 9 groups over the core, 13.6 x 16.4 µm apart
+     - 693, 92.8 µm² (1.0% of the tile's cells)
+     - 14.4 µm
+   * - Top
+     - 15 groups 21 µm apart along the feeder strip, 7 in the FIFO
+       channel 45 µm apart, 6 along each of the south strip, north strip
+       and channel between the tile rows, 64 µm apart
+     - 440, 58.9 µm² (1.1% of the top's own cells)
+     - 35.3 µm
+
+The farthest register is the Manhattan distance from any register to the
+nearest spare flop, measured on the placed level by the floorplan check,
+which holds it to 20 µm in the tile and 40 µm at the top and the spare
+area to 0.5 to 1.5% of the level's own cells. No size figure rests on the
+spare cells. The tile's final stage writes their area apart, and the
+top's floorplan counts the tile without it. With them the tile measures
+67.1% and the top 62.9%, against 66.5% and 62.3% without.
 
 Pin edges
 ---------
@@ -1065,7 +1145,8 @@ outlines from each netlist.
   tiles' cells and the SRAMs, plus the tap cells, over the 62% target, at
   1.3:1. The core then grows by whole double rows until the west strip
   holds the feeders at 70% local density and the north and south strips
-  reach 10.8 µm.
+  reach 8.1 µm. Spare cells count in neither figure (section Spare
+  cells).
 
 RTL freeze
 ----------
@@ -1106,18 +1187,19 @@ following outlines.
    * - Tile, 66%
      - 14,159 µm²
      - 135.7 x 104.4 µm
-     - core 95.904 x 146.340 µm, die 96.768 x 147.960 µm
+     - core 95.040 x 147.960 µm, die 95.904 x 149.580 µm
    * - Top, 62%
      - 131,974 µm²
      - core 414.2 x 318.6 µm, die 416.8 x 320.8 µm
-     - core 417.312 x 320.760 µm, die 419.904 x 322.920 µm
+     - core 413.856 x 318.060 µm, die 416.448 x 320.220 µm
 
 The tile is not built at 1.3:1. Its shape is chosen so that four tiles
 across and two up, with the strips and gaps, give the top its 1.3:1
-outline, which the specification sets for the block. The top's die is
-3.1 µm wider and 2.1 µm taller than the 62% outline, because the strips
-are sized from their contents and every dimension rounds up to the row
-and track grids. The top measures 61.1% (section Floorplan).
+outline, which the specification sets for the block. The top's die of
+133,355 µm² lies within the 62% outline (133,700 µm² with the built die
+margins), and the top measures 62.3% (section Floorplan). Before the
+north and south strips were narrowed it was 419.904 x 322.920 µm, 1.4%
+over that outline, at 61.1%.
 
 Verification plan
 =================

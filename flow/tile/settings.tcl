@@ -6,10 +6,10 @@ set floorplan_growth 1.08
 
 # The top places two rows of four tiles in a 1.3:1 die. Its strips, core margins included, and the
 # gaps between the tiles fix the tile's aspect: the feeders' strip in the west, one SRAM column and
-# its FIFO channel in the east, and the bus strips of 10.8 um north and south.
+# its FIFO channel in the east, and the bus strips of 8.1 um north and south.
 set top_layout {
     aspect 1.3 columns 4 rows 2 column_gap 0.864 row_gap 2.16
-    west 15.6 east 13.976 north 11.88 south 11.88
+    west 15.984 east 14.256 north 9.18 south 9.18
 }
 set core_margins {left 0.432 right 0.432 bottom 1.08 top 0.54}
 set pin_layer M5

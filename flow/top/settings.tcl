@@ -11,11 +11,11 @@ set sram_master fakeregfile_64x64
 set feeder_pattern {u_feeder*}
 set feeder_rows {2 1}                   ;# rows of registers, then free rows, in each feeder's band
 
-# Every net between the west strip and the rest of the top leaves through the north and south strips,
-# since the tiles block M2 to M6. The first global route counted 780 such nets against 665 tracks
-# in strips of 7.56 um (45 tracks a um of strip); 9.72 um each left about 10% spare. The M2 rails
-# take about one M2 track in eight, and at 9.72 um the top then routed only with 1,951 overflows in
-# global routing and a clock tree pushed 100 ps later by detours, so the strips are 10.8 um.
+# Every net between the west strip and the rest of the top runs along the north and south strips,
+# since the tiles block M2 to M6. In the routed top with 11.34 um strips the worst cut across a strip
+# (south, beside the feeders) held 220 wires on M4 and M6 against 413 tracks there, and the strips held
+# 10% of cells. At 8.1 um the same cut holds 181 wires against 294 tracks, and the strips set the
+# outline no longer: the feeders' strip does, at its density of 70%.
 # The gap between the tile rows keeps four tapped rows for repeaters of the nets that cross the array
 # on M7: unrepeated, a 350 um crossing reached 561 ps of slew against the 320 ps limit.
 # The eight SRAMs stand in one column, 225 um tall in a die over 320 um tall, with their pins facing
@@ -24,7 +24,7 @@ set feeder_rows {2 1}                   ;# rows of registers, then free rows, in
 set top_layout {
     columns 4 rows 2 column_gap 0.864 row_gap 2.16
     sram_columns 1 sram_gap 4.32 sram_channel 3.456 sram_row_gap 0.04
-    feeder_density 0.70 strip_min 10.8
+    feeder_density 0.70 strip_min 8.1
 }
 set core_margins {left 1.296 right 1.296 bottom 1.08 top 1.08}
 set macro_halo {0.432 0.54}
