@@ -231,9 +231,153 @@ is not reached by that drive, so the run shows the compare right on the
 worst drive found, not on the bound.
 
 The tile's implementation departs from the plan's stage table in three
-ways (Guangxi-VD plan, section Implementation). The top's floorplan has
-departed from the fix of R2 since commit b9682da. These departures have
-not been through a review of this kind. The tile bench covers the first
-three at the ports only, by its comparison with the model in every cycle.
-The one-column floorplan signs off (the top's sign-off at commit
-f9219a0), which covers its results but is no review of the change.
+ways (Guangxi-VD plan, section Implementation), and the top's floorplan
+has departed from the fix of R2 since commit b9682da. The next section
+reviews the design as built, with these departures.
+
+Review of the design as built
+=============================
+
+The design as built (the RTL at its freeze, commit 995a23a, the
+Guangxi-VD plan and the interface document) was reviewed against the
+specification, looking hardest at the four departures from the reviewed
+plan: one SRAM column (R2), one clock gate for all coefficients (R4), the
+survivor exchange one advance behind (R12) and ``FEXT_TAPS`` = 1. The
+review hunted faults that a failing case can show, in ordinary operation,
+at limits, under errors, across resets and mode changes and against the
+budgets, and was to stop at five serious ones. It found none. Each case
+below was suspected, given a bench of its own, and passed on the RTL, so
+each row has severity none. Three sentences of the plan and the interface
+document were wrong or incomplete, and have been corrected as the rows
+give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 36
+
+   * - Row
+     - Case examined
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The exchange one advance behind (departure from R12), and the P
+       exchange that three and four taps add, at every accepted tap count.
+       The tile benches run only at one tap, where the survivors feed only
+       the output stage. At two taps the look-ahead reads each survivor's
+       newest entry, and at three and four the P sums read the survivors
+       through the registered decision, so a stale entry there would change
+       decisions. The tile was run at ``FEXT_TAPS`` = 1, 2, 3 and 4 against
+       the reference model at every output in every cycle, on four cases
+       each: gaps with register reads, writes in the cycle of an LMS update,
+       a mixed case (short resets, saturating samples, an access in a third
+       of the cycles), and a noiseless channel whose coefficients are
+       written before the first sample, decoded from its first byte. Every
+       run matched (0 mismatches, 0 decoding errors in 1,481 and 1,782
+       bytes). Not a fault.
+     - none
+     - None to the RTL. The plan, section Reset and the first symbols, says
+       the points decided at advance 1 are the lag-3 history of symbol 1
+       and act only with two taps or more. By the stage table they are the
+       symbol before symbol 0, so they are the lag-2 history of symbol 1 at
+       any tap count, and the model and the RTL use them so. The plan now
+       reads: "These points are the lag-2 history of symbol 1 and the
+       lag-3 history of symbol 2, so coefficients written before the first
+       sample act on them at any tap count." The preload case shows that
+       this costs no byte on a noiseless channel, and so did 300 such
+       channels in the model (lag-2 gains 0.1 to 0.9, FEXT 0 to 0.25)
+     - ``taps1_*`` to ``taps4_*`` in ``tests/review/tests.list`` (16 runs
+       of ``tests/review/taps_tb.sv``, cases written at run time by
+       ``tests/review/gen_taps_cases.py``), passed, about 1 s each
+   * - R14
+     - One clock gate for all coefficients (departure from R4). With one
+       gate that a write also opens, a reset taken while no sample arrives
+       might miss gated registers, and a write in a stall, with adaptation
+       on and error signs that are not 0, might move other coefficients
+       without an advance. After a power-up reset with no sample, every
+       register behind the advance gates and the coefficient gate is known
+       in four states. A write of ISI2 in a stall, with CTRL at 0x00F1,
+       changes ISI2 alone, and the next advance does move coefficients. A
+       one-cycle reset in a stall returns every coefficient to 0 and CTRL to
+       0x0010. Not a fault. A copy of the tile whose coefficient gate lacks
+       the reset term fails this bench at its first check.
+     - none
+     - None
+     - ``coefficient_gate`` (``tests/review/coefficient_gate_tb.sv``),
+       passed
+   * - R15
+     - Resets of each domain alone, overlapping in either order and
+       together, in mid-traffic. Each run makes 30 resets with pins that
+       change off the clock edges, samples on every port 90% of the cycles,
+       ``dat_ready`` in phases of 100%, 60% and 0% (so every FIFO fills and
+       drops words), configuration requests 60% of the cycles with
+       reserved ops and addresses over the whole map, and the fabric clock
+       at a random phase and up to 0.1% off frequency. Checked: every word
+       is eight consecutive decoded bytes in order; once a reset has
+       reached the read side no new word is offered until both pins are
+       high, and then only words decoded after the release; offers and
+       responses stay until taken, except across a fabric reset; one
+       response per request, in order, with port and address echoed;
+       status by the map, with a reset error allowed only near a core
+       reset; data 0 with every error; deskew read back as written or
+       reset; no unknown control output. Seeds 1 to 3 gave 17,857, 21,084
+       and 18,955 words and 1,414, 1,798 and 1,653 responses, and seeds 11
+       to 60 also passed once. Not a fault. The one SRAM column (departure
+       from R2) changes nothing that an RTL bench sees, and no SRAM
+       collision (an unknown word) came up.
+     - none
+     - None to the RTL. The interface document, section Resets, gives the
+       edges of a release but not how long after a falling pin a port
+       still moves. We derived it from the plan's reset structure: a core
+       reset reaches the FIFO read side within two ``clk_core`` and three
+       ``clk_fabric`` edges, so up to two words decoded before the reset can
+       still be offered after the word on ``dat_*`` (in a directed case
+       they were taken 6.25 and 11.25 ns after the pin fell). The interface
+       document, section Core reset alone, now says so. With no allowance
+       the bench fails, as its reset check must
+     - ``reset_stress_1`` to ``reset_stress_3``
+       (``tests/review/reset_stress_tb.sv``), passed, 3 to 6 s each
+   * - R16
+     - Clock-domain crossings. The sign-off's crossing check leaves Gray
+       coding and the stability of qualified data to the bench, and the
+       project's benches have no check of either. In the runs of R15 the
+       broadcast request word had settled at least 4.28 ns before any agent
+       loaded it, and a response at least 5.37 ns before the handler took
+       it (the constraints bound these paths at 0.889 ns). Each Gray
+       pointer changed one bit at a time, except while its receiving end
+       was held in reset. Not a fault.
+     - none
+     - None to the RTL. The plan, section Reset structure, says that the
+       sending end of each Gray pointer is cleared from a return path. The
+       read pointer's sending end is cleared by the read side's own reset
+       (the fabric reset, or the core reset synchronized into
+       ``clk_fabric``), and it is safe because the write side is held in
+       reset first, at least 2.33 ns earlier in these runs, since the
+       pointer changes two ``clk_fabric`` edges after that reset and the
+       write side needs at most four ``clk_core`` edges. The plan now says
+       so
+     - ``reset_stress_1`` to ``reset_stress_3``, the request and response
+       settle checks and the Gray watch of each FIFO, passed
+
+The benches are in ``tests/review/`` and run with ``make review-tests``
+(20 runs, about a minute, in CI). With ``make review-bad-inputs`` each run
+gets a deliberately wrong expectation (a flipped decision at the hundredth
+output, an expected ISI2 of 0x0124 after a write of 0x0123, one decoded
+byte of port 3 recorded wrongly), and each then fails through its own
+check.
+
+Two cases were examined by reasoning only.
+
+* Latency with gaps. With continuous input the decoded byte register is
+  24 + *d* cycles behind the pins, which the top bench asserts. A gap in
+  ``smp_valid`` delays every symbol still in the pipeline by its length,
+  because a decision needs 18 later samples. The interface states the
+  figure for continuous input and allows any gaps.
+* ``FEXT_TAPS`` = 1. Two and three taps give 78,724 and 92,277 cells,
+  both over the tile's limit of 74,000. R13 shows the RTL right at all
+  four values.
+
+The review did not cover the layout side of the one-column floorplan
+(timing through the FIFO channel, the SRAM pins, IR drop), which the top's
+sign-off judges, nor gate-level behaviour, scan and the netlists. All its
+benches run on the RTL.

@@ -527,7 +527,10 @@ Core reset alone
   deskew 0, overflow flag 0), and the deskew lines are cleared to 0.
 * Both FIFO pointers are held at 0, so the words in the FIFO are lost. A
   word already on ``dat_*`` remains offered until the fabric takes it. The
-  next word offered after that is one decoded after the reset.
+  read side keeps reading until the reset reaches it, within two
+  ``clk_core`` and three ``clk_fabric`` edges after the pin falls, so up to
+  two more words decoded before the reset may be offered. Every word
+  offered after those is one decoded after the reset.
 * A request that needs the core domain during the reset, or is in flight
   when it starts, is answered with a reset error and is never executed
   after the reset. The handler learns of the end of the core reset through

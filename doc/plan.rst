@@ -432,9 +432,9 @@ before symbol 0 reaches it, and the reference model keeps both.
   survivor takes the point (0, 0, 0, 0).
 * At advance 1 every survivor takes the candidates of a corrected sample
   of 0 on all four pairs. Subset D1, for example, decides (0, 0, 0, +1)
-  with metric 32. These points are the lag-3 history of symbol 1, so with
-  two taps or more, coefficients written before the first sample act on
-  them.
+  with metric 32. These points are the lag-2 history of symbol 1 and the
+  lag-3 history of symbol 2, so coefficients written before the first
+  sample act on them at any tap count.
 * P is 0 rather than 8 for symbol 0. This is harmless, because the
   history of symbol 0 is all zero and its estimate is 0 whatever the
   coefficients.
@@ -576,9 +576,12 @@ Reset structure
   their own.
 * A return path takes each domain's reset, as seen in the other domain,
   back into its own domain through one more synchronizer. The sending end
-  of each toggle pair, of each Gray pointer and of the broadcast request
+  of each toggle pair, of the write pointer and of the broadcast request
   word is cleared from the return path, so it changes only once the
-  receiving end is already held in reset. The round trip needs about 4
+  receiving end is already held in reset. The read pointer is cleared by
+  the read side's own reset. The write side enters reset first, because
+  the pointer changes two ``clk_fabric`` edges after the read side's reset
+  and the write side's reset takes at most four ``clk_core`` edges. The round trip needs about 4
   ``clk_fabric`` cycles of reset, which the minimum of 8 covers.
 * The synchronized resets are registered once more, in one copy for each
   region that they reach (tiles, feeders, deskew registers, agents,
