@@ -14,6 +14,7 @@ include flow/gvd_tile.mk
 include ci.mk
 include signoff.mk
 include tests/proofs/proofs.mk
+include flow/common/handoff.mk
 include tests/review/review.mk
 
 .PHONY: all clean-tile

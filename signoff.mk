@@ -4,9 +4,10 @@
 # A failure of one part does not stop the next, and the target fails if any part failed.
 
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-tile signoff-top
-signoff: all
+signoff: all handoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
@@ -14,7 +15,8 @@ signoff: all
 	exit $$status
 
 signoff-tile:
-	signoff run signoff/gvd_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/gvd_tile
+	signoff run signoff/gvd_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/gvd_tile $(SIGNOFF_ARGS)
 
-signoff-top:
-	signoff run signoff/gvd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/gvd_top
+# The top's sign-off compares the committed views of record with those that make handoff writes.
+signoff-top: handoff
+	signoff run signoff/gvd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/gvd_top $(SIGNOFF_ARGS)

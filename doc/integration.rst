@@ -2,111 +2,219 @@
 Guangxi-VD integration notes
 =============================
 
-Guangxi-VD is delivered as one ASAP7 hard macro, ``gvd_top``, which
-decodes eight receive ports of the PHY at 1.125 GBd per pair. It contains
-eight hardened tiles and eight ``fakeregfile_64x64`` SRAMs, and it sits
-beside the front end, whose samples enter on its west edge. These notes
-give what the chip needs to place, connect, time and power it. The ports,
-registers and protocols are in the Guangxi-VD interface document, and the
-derivations of the figures below are in the Guangxi-VD plan.
+Guangxi-VD is delivered as one ASAP7 hard macro, ``gvd_top``, which decodes
+the eight receive ports of the PHY at 1.125 GBd per pair. It contains eight
+hardened tiles (``gvd_tile``, instances ``u_tile0`` to ``u_tile7``) and eight
+``fakeregfile_64x64`` SRAMs, and it stands beside the front end, whose
+samples enter on its west edge. The ports, registers and protocols are
+specified in the Guangxi-VD interface document, and the derivations of the
+sizes and margins below are in the Guangxi-VD plan.
 
-The tiles are built with one FEXT tap a survivor. The hand-off views of
-the top have not been recorded yet, and the layouts recorded under
-``runs/`` are of the earlier three-tap tile. Every size and power figure
-below that names no run is a planning estimate.
+Both levels give SIGNOFF PASS in the sign-off runs recorded at commit
+f9219a0 (tile and top, functional and shift modes). Unless a figure names
+another source, it comes from those runs or from the hand-off views of the
+same build (``make handoff``). Figures that rest on the SRAM's typical-only
+model or on the 2 mW assumed for each SRAM are marked as estimates.
 
-Outline and pins
-================
+Hand-off views
+==============
 
-The macro is a rectangle at 1.3:1, wider than tall. The floorplan scripts
-set the outline from the measured areas of the tiles, the top's cells and
-the SRAMs. The last routed top, with three-tap tiles, had a die of
-480.816 x 369.900 µm (run record Top clock tree, routing and merged GDS).
-The outline with one-tap tiles is not recorded yet. The LEF gives the
-final outline.
-
-========  ==============================================================
-Edge      Pins
-========  ==============================================================
-West      ``smp_*`` and ``dec_*``, grouped by port, ports 0 to 3 in the
-          southern half and 4 to 7 in the northern half
-East      ``dat_*``, grouped by port in the same order
-North     ``cfg_*``, with ``clk_fabric`` and ``rst_fabric_n`` at the east
-          end
-South     ``clk_core`` at the south-west corner, ``rst_core_n`` at the west
-          end, ``scan_en``, ``scan_in`` and ``scan_out``
-========  ==============================================================
-
-The front end should stand against the west edge, because the sample and
-decision budgets assume short wires (4 fF loads). The exact pin positions
-are in the LEF.
-
-Views delivered
-===============
+``make handoff`` collects the views from the final databases of both levels
+into ``build/handoff``, one folder a level. It runs no stage of the flow, so
+on a clean checkout ``make all`` comes first. The Liberty models and the
+SPEF are written again from each final database, with one corner loaded in
+each session, because a model written with several corners loaded takes the
+slow corner's delays into the fast model. ``build/handoff/manifest.txt``
+lists the files with their sizes and SHA-256 sums.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 78
 
    * - View
      - Content
    * - GDS
-     - Layout of ``gvd_top`` with the tiles merged. The SRAM is the kit's
-       placeholder and has no layout, so its cell is empty in the GDS
+     - ``gvd_top.gds``, the layout of the top with the tile's layout merged
+       into all eight placements. The step checks that each placement holds
+       the tile's own final layout (the same outline, number of shapes on
+       each layer and placed cells) and that the top was built on that
+       tile's views. The SRAM cells are empty (section The SRAM model)
    * - LEF
-     - Outline, signal pins, supply pins on M9, and obstructions
+     - ``gvd_top.lef`` and ``gvd_tile.lef``: outline, signal pins, supply pins
+       and obstructions
    * - Liberty
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session
-       of its own with one corner loaded
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) models of
+       both levels, written from the functional constraints without the
+       input driver
    * - Netlist
-     - Verilog of the top with the tiles' netlists
+     - ``gvd_top.v``, in which the tiles are instances of ``gvd_tile``, and
+       ``gvd_tile.v``
    * - SPEF
-     - Parasitics of the routed top (the kit has one RC set)
+     - One file a corner and a level. ASAP7 has one set of extraction rules
+       and no RC corners, so the three files of a level are one extraction.
+       They hold the same nets with the same total capacitance, and differ
+       only in how a few nets are divided into nodes
    * - SDC
-     - Constraints of the functional and shift modes
+     - ``*.func.sdc`` and ``*.shift.sdc`` of both levels, copies of the
+       project's constraints (section Port budgets and constraints)
 
-The tiles' own views are built for the top's flow and are not needed at the
-chip.
+The top's LEF and its SS and FF models are also committed under ``views/``
+as the views of record (``make views-of-record`` copies them from the final
+build). Each carries a first line that names ``make handoff`` as its
+generator, and sign-off checks that the committed copies equal the ones just
+built, with Liberty figures within 1% or 0.5 ps.
 
-Clocks and resets
-=================
+Outline and pins
+================
+
+The macro is a rectangle of 419.904 x 322.920 µm (135,595 µm², 1.300:1),
+with its core at 1.296 µm from the west and east edges and 1.080 µm from the
+south and north edges. The origin is the south-west corner. The 1,113 signal
+pins are shapes of 0.024 x 0.400 µm at the edge. The LEF of the
+hand-off is the reference for each position.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 10 10 80
 
-   * - Pin
-     - Notes
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - M4
+     - ``smp_*`` and ``dec_*``, 46 pins a port on a 0.768 µm pitch, port 0 at
+       the south, from y = 13.884 to 311.196 µm. Each port's group stands
+       beside the tile that it feeds, ports 0 to 3 in the southern half
+   * - East
+     - M4
+     - ``dat_*``, 66 pins a port on a 0.384 µm pitch, port 0 at the south,
+       from y = 51.228 to 272.748 µm, beside the SRAM column
+   * - North
+     - M5
+     - ``cfg_in_*`` and ``cfg_out_*`` (68 pins), then ``rst_fabric_n`` and
+       ``clk_fabric`` at the east end, on a 0.864 µm pitch from x = 358.044
+       to 417.660 µm
+   * - South
+     - M5
+     - ``clk_core`` (x = 1.020 µm), ``rst_core_n`` and ``scan_en`` at the
+       west end. ``scan_in`` and ``scan_out`` of the tile chains in four
+       groups of 32 below the tile columns, 2.976 µm apart, and the top's own
+       chains (bits 64 to 71) at the east end, from x = 407.004 to
+       418.524 µm
+
+The front end should stand against the west edge, because the sample and
+decision budgets assume 4 fF loads and short wires.
+
+Layers and power
+================
+
+The top routes its signals on M1 to M7 and its supply mesh on M8 and M9,
+and each tile uses M1 to M6. The LEF obstructs M1 to M9 over the whole
+outline, so the chip routes no signal over the macro and reaches the pins
+from outside the outline.
+
+The supply nets are ``VDD`` and ``VSS``. Their pins are the M9 straps of the
+macro's mesh, 1.4 µm wide and running north to south from y = 1.071 to
+321.849 µm. Each rail has a strap every 5 µm, and the two rails stand 2.5 µm
+apart (84 VDD and 85 VSS straps).
+
+The IR analysis feeds each rail only at bump sites on its M9 straps, and the
+chip must supply both rails at those sites. The sites lie on a
+17 x 13 array at 25 µm, centred on the die with the outer pads 1 µm inside
+its edge, and every other site carries a 16 µm pad. The rails alternate
+along each column, so each rail has one bump for each 50 x 50 µm (56 VDD
+and 55 VSS). The feed points lie on the M9 straps of each rail under its
+pads, 504 for VDD and 660 for VSS. Their coordinates stand in the top's sign-off
+configuration (``signoff/gvd_top.toml``, ``power.sources``), which
+``make top-bumps`` writes from the floorplan.
+
+The specification allows a static drop of 3% of the supply per rail inside
+the macro. Because the drops of the two levels add, it is shared out as
+0.75% in each tile and 2.25% in the top's grid, from the feed points to the
+tiles' pins and the top's cells. The analysis is at TT (0.70 V) with ideal
+supplies at the feed points, so the drop in the package, the bumps and the
+chip's grid up to the pads belongs to the chip's budget.
+
+=====  ==============  ===================  ==========
+Rail   Tile (0.75%)    Top (2.25%)          Sum (3%)
+=====  ==============  ===================  ==========
+VDD    0.34%           1.91% (13.4 mV)      2.25%
+VSS    0.35%           1.80% (12.6 mV)      2.15%
+=====  ==============  ===================  ==========
+
+The top's worst VDD point is the FIFO of port 6 beside the SRAM column, and
+its worst VSS point is tile 0. Both top figures are estimates, because the
+SRAMs' current comes from their typical-only model and the assumed 2 mW
+each.
+
+Clocks
+======
+
+``clk_core`` enters at the south-west corner, where the PLL output lands,
+and ``clk_fabric`` at the north-east corner, beside the configuration handler
+and the FIFO read sides. The two clocks are asynchronous.
+
+The models give each clock pin its insertion as the path from the pin to the
+registers (``max_clock_tree_path`` and ``min_clock_tree_path``, tabled
+against the input transition). The chip's tree should balance the macro's
+clock pins by these figures, so that the macro's port registers see the edge
+together with the chip's registers that talk to them. The table gives the
+rising edge at an input transition of 20 ps, and the mean arrival at the
+port registers, which the port budgets count from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Pin to registers, min to max (model)
+     - Mean arrival at port registers (sign-off)
+     - Port registers off the mean (sign-off)
    * - clk_core
-     - 1.125 GHz (0.889 ns) in the functional mode and 10 ns in shift.
-       Enters at the south-west corner, where the PLL output is expected.
-       The insertion delay from the pin to any register is at most 650 ps,
-       and the skew at most 120 ps
+     - SS
+     - 473.7 to 512.0 ps
+     - 512.4 ps
+     - 11.4 ps (limit 44.45 ps)
+   * - clk_core
+     - TT
+     - 366.0 to 401.5 ps
+     - 400.4 ps
+     - 13.1 ps
+   * - clk_core
+     - FF
+     - 302.5 to 339.6 ps
+     - 336.2 ps
+     - 14.0 ps
    * - clk_fabric
-     - 400 MHz (2.5 ns), asynchronous to ``clk_core``, and 10 ns in shift.
-       Enters at the north-east corner and serves only the FIFO read side
-       and the configuration handler
-   * - rst_core_n
-     - Active low and asynchronous at the pin. Synchronized inside
-   * - rst_fabric_n
-     - Active low and asynchronous at the pin. Synchronized inside
-   * - scan_en
-     - Held at 0 in functional use
+     - SS
+     - 190.9 to 205.0 ps
+     - 224.5 ps
+     - 3.8 ps (limit 125 ps)
+   * - clk_fabric
+     - TT
+     - 148.9 to 159.6 ps
+     - 170.1 ps
+     - 4.2 ps
+   * - clk_fabric
+     - FF
+     - 121.9 to 133.9 ps
+     - 139.5 ps
+     - 6.1 ps
 
-Each reset must be held low for at least 8 ``clk_fabric`` cycles (20 ns).
-The resets are independent and may be applied in any order. What a reset
-of each domain alone does to traffic and to configuration is given in the
-Guangxi-VD interface document, section Resets. In short, a core reset
-returns every register to its reset value and empties the FIFOs, while a
-fabric reset empties the FIFOs and discards outstanding configuration
-requests without an answer, but leaves the decoding and the settings
-alone.
+Across the hierarchy, the flat timing check (``make flat-timing-top``) of
+the same build gives 545.2 ps of insertion from ``clk_core`` to the latest
+register and 21.2 ps of skew, late at SS with the constraints' 5% derates,
+against the specification's 650 ps and 120 ps. The SS model's minimum
+period is 850.3 ps for ``clk_core`` against its 889 ps, and 1,886.6 ps for
+``clk_fabric`` against 2.5 ns. In the shift mode both clocks run at 10 ns.
 
-Port timing budgets
-===================
+Port budgets and constraints
+============================
 
-Budgets are the delays outside the block, counted from the mean clock
-arrival at the block's port registers. Minimum delays are 0.
+The budgets are the delays outside the macro, counted from the mean clock
+arrival at the macro's port registers. Minimum delays are 0, and each input
+is driven by a ``BUFx4_ASAP7_75t_R``.
 
 ==========  ==========  ========  ========  ======
 Ports       Clock       Input     Output    Load
@@ -118,121 +226,152 @@ Ports       Clock       Input     Output    Load
 ``scan_*``  shift       2.0 ns    2.0 ns    10 fF
 ==========  ==========  ========  ========  ======
 
-Every input is driven by a ``BUFx4_ASAP7_75t_R``. The scan budgets hold at the 10 ns
-shift period only.
+The scan budgets hold in the shift mode only. In the functional mode
+``scan_en`` must be held at 0.
+
+At the chip, the macro is timed by its Liberty models: SS for setup and FF
+for hold, as sign-off did, with the chip's SDC. The macro's constraints,
+``gvd_top.func.sdc`` for the functional mode and ``gvd_top.shift.sdc`` for
+scan shift, are for timing the macro alone from the hand-off netlists
+and SPEF. They source the sign-off command's helper (``sdc.tcl``), which
+finds the port register nearest the mean clock arrival and passes it to the
+port delays as the reference pin. Where that helper is not at hand, the
+budgets can be applied against the mean arrivals in the clock table.
+
+The models leave out the constraints' path exceptions that name end points.
+The reset pins therefore carry setup and hold arcs to their clocks as if
+they were synchronous (at SS, ``rst_core_n`` asks for about 495 ps of hold
+at ``clk_core``). Both resets are asynchronous at the pins and enter through
+two-flop synchronizers. The chip should bound the wire from each reset pin
+to one core period, as the macro's constraints do, and drop the hold check
+on it.
+
+Resets
+======
+
+Each reset pin is active low and asynchronous, and is synchronized into its
+own domain and from there into the other. Each reset must be held low for at
+least 8 ``clk_fabric`` cycles (20 ns), and the two may be applied in any
+order or overlap. No port takes a transfer while the logic behind it is in
+reset, and an access in the first cycle after a reset ends is held off. The
+exact edges at which each side takes its first transfer are given in the
+Guangxi-VD interface document, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Part
+     - ``rst_core_n`` alone
+     - ``rst_fabric_n`` alone
+   * - Tiles, feeders, ``dec_*``
+     - Reset. Samples are dropped, the first one taken is at the fourth core
+       edge after release, and the tiles refill (18 samples)
+     - Keep running, and decisions keep flowing
+   * - Coefficients, CTRL, deskew
+     - Return to their reset values
+     - Keep their values
+   * - FIFO and ``dat_*``
+     - Both pointers held at 0, so the FIFO empties. A word already offered
+       on ``dat_*`` stays until it is taken
+     - Both pointers held at 0 and the output register cleared. Writing
+       restarts at byte 0 with the first byte decoded after the reset
+   * - Overflow flag
+     - Cleared
+     - Cleared
+   * - Configuration
+     - A request that needs the core domain during the reset, or is in flight
+       when it starts, is answered with a reset error and never replayed
+     - ``cfg_in_ready`` is low and rises about six ``clk_fabric`` edges after
+       release. Outstanding requests and responses are discarded without an
+       answer
+
+After either reset the next word offered on ``dat_*`` is one decoded after
+both resets have ended. Leaving the shift mode, all registers hold shifted
+data, so both resets must be applied before functional use.
 
 Power
 =====
 
-The supply nets are ``VDD`` and ``VSS``. The macro carries its own mesh on
-M8 and M9 and is fed at bump sites on its M9 straps. We plan one site a
-rail every 50 µm, with VDD and VSS offset by half a pitch in both
-directions. The number of sites follows from the outline. The chip must
-reach every site.
+Power at TT (0.70 V, 25 C) on the workload of the top's testbench, which
+runs all eight ports at full rate, as the top's sign-off reports it:
 
-* The estimated power density is about 2 W/mm² at the typical corner,
-  with 2 mW for each SRAM. No power analysis has been run yet.
-* The static drop inside the macro is held to 3% of the supply per rail,
-  shared as 2.25% in the top's grid (from the bump sites to the tiles' pins
-  and the top's cells) and 0.75% inside each tile. Drops in the package,
-  the bumps and the chip's own grid come on top of this.
-* The macro uses every layer from M1 to M9, so the chip routes no signals
-  over it.
+=========================  ======================  ===================================
+Part                       Power                   Basis
+=========================  ======================  ===================================
+Tiles                      8 x 45.95 = 367.6 mW    The tile's sign-off run on the
+                                                   tile workload
+SRAMs                      8 x 6.2 = 49.8 mW       Estimate: each SRAM's Liberty power
+                                                   on the workload plus 2 mW
+Top's own cells            15.9 mW                 Clock 4.1, registers 8.3, logic
+                                                   3.5 mW
+Total                      433.4 mW                Estimate, through the SRAMs' share
+=========================  ======================  ===================================
+
+That is about 3.2 W/mm² over the die (estimate). The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+The SRAM model
+==============
+
+The SRAM is the kit's ``fakeregfile_64x64`` placeholder. It has a LEF
+outline (8.36 x 28.0 µm) and a typical timing view, but no layout and no
+slow or fast view. The chip must put a memory with the same footprint, pins
+and timing in its place. These results rest on the placeholder:
+
+* Timing through the SRAMs (the FIFO write side on ``clk_core`` and the read
+  side on ``clk_fabric``). The constraints derate its typical arcs by 10% for
+  the slow and fast corners, so these paths are estimates at SS and FF, and
+  so are the corresponding arcs of the macro's models.
+* Power and IR drop, which take each SRAM's Liberty power plus the
+  specification's 2 mW.
+* The GDS, whose SRAM cells are empty, and DRC and LVS, which take the SRAMs
+  as black boxes at their LEF pins.
 
 Scan
 ====
 
-Scan is full, with 72 chains. Each chain lies within one clock domain, so
-there are no lockup latches. The ASAP7 scan flop has only an inverted
-output, so every stage inverts the shifted data. A chain of odd length
-therefore returns its input inverted. The chain lengths are given with the
-netlist once the chains are stitched.
+Scan is full, with 72 chains, each within one clock domain. Port bits
+``scan_in[8t+c]`` and ``scan_out[8t+c]`` carry chain *c* of tile *t*, bits
+64 to 70 the top's ``clk_core`` flops and bit 71 its ``clk_fabric``
+flops. In the built netlists a tile chain holds 492 or 493 flops, the top's
+core chains 987 or 988 and its fabric chain 870. The scan flop has only an
+inverted output, so every stage inverts the shifted data. During shift
+``scan_en`` also opens all clock gates through their test enables.
 
-=======================  ===========  ================================
-Ports                    Clock        Chains
-=======================  ===========  ================================
-scan_in/out[8t+c]        clk_core     Chain *c* of tile *t* (t, c 0 to 7)
-scan_in/out[64] to [70]  clk_core     The top's own core-domain flops
-scan_in/out[71]          clk_fabric   The top's own fabric-domain flops
-=======================  ===========  ================================
+Spare cells
+===========
 
-The split of the top's chains (7 and 1) is planned from estimated flop
-counts, about 1,000 flops a chain. During shift, ``scan_en`` also opens
-every clock gate through its test enable. Only the functional and shift
-modes are timed.
-
-Configuration
-=============
-
-All configuration goes through the 32-bit request and response streams
-on ``clk_fabric``. Each request gets one response, in order. A typical
-start-up of a port is:
-
-1. Release both resets, each after at least 8 ``clk_fabric`` cycles.
-2. With ``smp_valid`` of the port still low, write DESKEW0 to DESKEW3
-   (addresses 0x100 to 0x103) with the delay of each pair in symbols, 0 to
-   16.
-3. Write starting coefficients if they are known, or leave them at 0.
-   With one FEXT tap only tap 0 of each FEXT coefficient exists (addresses
-   0x40 + 16p + 4q), and the other tap addresses are address errors.
-4. Write CTRL (address 0x000) with the adaptation enable in bit 0 and the
-   step in bits [7:4].
-5. Start the samples. STATUS (address 0x001) bit 0 reads 1 once the port
-   delivers decisions.
-6. Poll FIFO_STATUS (address 0x108) for overflow and clear it by writing 1.
-
-For example, writing 5 to DESKEW1 of port 3 is the request word
-0x59010005 (op 01, port 3, address 0x101, data 5). A read of STATUS of
-port 0 is 0x00010000, and its answer once the port has filled is
-0x00010001.
+Spare gates are being added to each tile and to the top's strips for
+metal-only changes. This section will give their cell types, their groups
+and positions, and the tie nets through which a change reaches them, from
+the final build.
 
 Known limitations
 =================
 
 * The data bytes use the project's own labeling of the points within each
-  subset. They do not match the bytes of a Clause 40 transmitter, so the
-  link partner must encode with the same labeling.
+  subset. They do not match the bytes of a Clause 40 transmitter, so the link
+  partner must encode with the same labeling.
 * The first decisions after a reset are made from all-zero metrics,
   histories and coefficients. They can be wrong until the survivors merge
-  and, with adaptation, until the coefficients converge. They are not
+  and, with adaptation, until the coefficients converge, and they are not
   marked.
-* A deskew change while samples flow makes that pair skip or repeat
-  samples once, and the decisions around it are not defined. Program
-  deskew with the port's samples stopped.
-* Samples have no back-pressure. If ``dat_ready`` is held low, decoded
-  words are dropped whole once the FIFO is full, and only the sticky
-  overflow flag reports it. There is no interrupt. Fullness is judged on
-  the synchronized read pointer, so a word may be dropped shortly after a
-  place has been freed.
-* A core reset empties the FIFOs. Only a word already offered on ``dat_*``
-  survives it.
-* A fabric reset discards outstanding configuration requests without an
-  answer, and a write that it interrupts may or may not have taken effect.
-  Write such a register again after the reset.
+* A deskew change while samples flow makes that pair skip or repeat samples
+  once, and the decisions around it are not defined. Program deskew with the
+  port's samples stopped.
+* Samples have no back-pressure. If ``dat_ready`` is held low, decoded words
+  are dropped whole once the FIFO is full, and only the sticky overflow flag
+  reports it.
 * After a core reset each FIFO's write side leaves reset about three
-  ``clk_fabric`` and three ``clk_core`` edges after the core logic. The
-  first decoded byte comes later than that at the specified clocks, but a
-  much slower ``clk_fabric`` would lose the first bytes after a core
-  reset.
-* The handler serves one configuration request at a time, so each request
-  waits for the response of the one before it.
-* The SRAM is the kit's ``fakeregfile_64x64`` placeholder. It has no
-  layout and only a typical timing view, derated by 10% for setup at the
-  slow corner, so timing through it is an estimate.
-
-Estimates in these notes
-========================
-
-These figures rest on planning estimates and will be replaced by the
-measured ones:
-
-* the outline and the pin positions with one-tap tiles
-* the power density and the bump pitch
-* the split of the top's scan chains and the chain lengths
-* the clock insertion and skew with one-tap tiles (on the three-tap top
-  the latest register was about 607 ps from the pin and the spread about
-  46 ps, partly from an estimate of the tiles' trees, run record Top clock
-  tree, routing and merged GDS)
-
-The port budgets, clock periods, IR shares and reset rules are targets of
-the specification, not estimates.
+  ``clk_fabric`` and three ``clk_core`` edges after the core logic. At the
+  specified clocks the first decoded byte comes later than that, but a much
+  slower ``clk_fabric`` would lose the first bytes after a core reset.
+* The handler serves one configuration request at a time.
+* The SRAM is a placeholder (section The SRAM model).
+* The reset pins appear as synchronous inputs in the models (section Port
+  budgets and constraints).
+* Sign-off's DRC deck ran on 278 of the top's 1,386 windows, which is its
+  own sample, and it does not judge the markers in the 14 rules that stock
+  blocks also break. ASAP7 has no LVS deck, so LVS traced the metal and vias
+  to the cells' pins and extracted no device.
