@@ -362,3 +362,16 @@ sources.VSS = [
 synth = "build/gvd_top/synth.v"
 def = "build/gvd_top/final.def"
 gds = "build/gvd_top/final.gds"
+
+# The views of record under views/ are copies of make handoff's output (make views-of-record).
+[[rebuilt]]
+committed = "views/gvd_top.lef"
+built = "build/handoff/gvd_top/gvd_top.lef"
+
+[[rebuilt]]
+committed = "views/gvd_top_ss.lib"
+built = "build/handoff/gvd_top/gvd_top_ss.lib"
+
+[[rebuilt]]
+committed = "views/gvd_top_ff.lib"
+built = "build/handoff/gvd_top/gvd_top_ff.lib"
