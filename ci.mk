@@ -30,7 +30,7 @@ define flow_report
 flow-report-$(1):
 	@mkdir -p build/checks/flow_report
 	for mode in func shift; do \
-	    env REPORT_DB=build/$(2)/5_route.odb REPORT_SDC=constraints/$(2).$$$$mode.sdc REPORT_MODE=$$$$mode \
+	    env REPORT_DB=build/$(2)/5_3_eco.odb REPORT_SDC=constraints/$(2).$$$$mode.sdc REPORT_MODE=$$$$mode \
 	        REPORT_JSON=build/checks/flow_report/$(2).$$$$mode.json \
 	        REPORT_SLOW_LIBS="$$(SLOW_LIBS) $$($(2)_MACRO_SLOW_LIBS)" REPORT_FAST_LIBS="$$(FAST_LIBS) $$($(2)_MACRO_FAST_LIBS)" \
 	        $$(PNR) scripts/flow_report.tcl > build/checks/flow_report/$(2).$$$$mode.log 2>&1 \

@@ -50,12 +50,15 @@ def first(items):
 
 def items_of(figures):
     mode = figures["mode"]
-    unconstrained = figures["unconstrained"]
+    # Spare flops have their clock tied low until a change takes them, so they are unclocked by design.
+    spares = [name for name in figures["unconstrained"] if name.startswith("spare_")]
+    unconstrained = [name for name in figures["unconstrained"] if not name.startswith("spare_")]
     return [
         ("unmatched", figures["unmatched_count"] == 0,
          f"{mode}: {figures['unmatched_count']} queries of the constraints match nothing{first(figures['unmatched'])}"),
-        ("unconstrained", figures["unconstrained_count"] == 0,
-         f"{mode}: {figures['unconstrained_count']} unconstrained endpoints or unclocked registers{first(unconstrained)}"),
+        ("unconstrained", not unconstrained,
+         f"{mode}: {len(unconstrained)} unconstrained endpoints or unclocked registers{first(unconstrained)}, "
+         f"besides {len(spares)} pins of spare flops"),
         ("macros", figures["macro_fault_count"] == 0,
          f"{mode}: {figures['macros']} macros, {figures['macro_fault_count']} faults{first(figures['macro_faults'])}"),
         ("supply", figures["unconnected_supply_count"] == 0,

@@ -280,14 +280,14 @@ def top_cases():
         yield (f"floorplan of the top: {label}",
                lambda name=name, edit=edit: top_floorplan(edited(name, placed, edit)), 1, message)
     yield ("flow report of the top: macro moved onto another", lambda: flow_report(
-        "damaged", sdc="constraints/gvd_top.func.sdc", database=damaged_database(Path("build/gvd_top/5_route.odb")),
+        "damaged", sdc="constraints/gvd_top.func.sdc", database=damaged_database(Path("build/gvd_top/5_3_eco.odb")),
         level="gvd_top", key="top", slow_libs=os.environ["TOP_SLOW_LIBS"], fast_libs=os.environ["TOP_FAST_LIBS"]), 1,
         "MISSED flow_report_top_macros")
 
 
 # FLOW REPORT
 
-def flow_report(name, sdc="constraints/gvd_tile.func.sdc", database=TILE / "5_route.odb", rerun=True,
+def flow_report(name, sdc="constraints/gvd_tile.func.sdc", database=TILE / "5_3_eco.odb", rerun=True,
                 level="gvd_tile", key="tile", slow_libs="", fast_libs=""):
     figures = WORK / f"{name}.json"
     if rerun:
@@ -307,7 +307,7 @@ def flow_judge(figures, level="gvd_tile", key="tile"):
     return ["python3", "scripts/flow_report_check.py", level, key, str(figures)]
 
 
-def damaged_database(source=TILE / "5_route.odb"):
+def damaged_database(source=TILE / "5_3_eco.odb"):
     output = WORK / "damaged.odb"
     env = dict(os.environ, DAMAGE_IN=str(source), DAMAGE_OUT=str(output))
     log = WORK / "damage.log"
