@@ -153,66 +153,76 @@ own-checks: floorplan-check-tile floorplan-check-top slvt-check-tile slvt-check-
 
 # CONTINUOUS INTEGRATION
 # make ci runs every step into build/checks/ci/STEP.log and closes with the counts. A step that fails is a
-# listed miss when signoff/pending has a row under its name. Flow steps get 8 threads, the rest fewer, so
-# that steps that run side by side stay within the machine's 15 cores.
+# listed miss when signoff/pending has a row under its name. Three steps run side by side: the top's bench,
+# the flow's stages one after another, and the other checks one after another. Their threads add up to 8
+# cores, so that CI leaves room on a shared machine.
 CI_DIR := build/checks/ci
-CI_JOBS ?= 4
+CI_FLOW_THREADS ?= 3
 SIGNOFF_CORES ?= 2
+SIGNOFF_CORES_TOP ?= 3
+CI_EQUIV_THREADS ?= 2
 
-# Coverage runs at both levels from RTL freeze on. The tile's mutant run is always in. The top's repeats a
-# bench of several minutes for each mutant, which would take CI well past its half hour, so it joins with
-# MUTANTS=1 and in every sign-off run.
-MUTANTS ?= 0
-comma := ,
+# Coverage and mutants run at both levels. Most of the top's mutant check goes into building the mutated
+# design and into its proofs, since a run of the top's bench takes seconds.
 SIGNOFF_CHECKS_TILE := lock,design,bench,mutants,coverage
-SIGNOFF_CHECKS_TOP := lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
-SIGNOFF_CORES_TOP ?= 4
+SIGNOFF_CHECKS_TOP := lock,design,bench,coverage,mutants
 
-CI_STEPS := model bench_tile bench_top \
-    flow_tile_place early_tile floorplan_check_tile flow_tile slvt_check_tile flow_report_tile equiv_tile \
-    flow_top_place early_top floorplan_check_top flow_top slvt_check_top flow_report_top equiv_top \
-    bad_inputs_tile bad_inputs_top proofs
+FLOW_STEPS := flow_tile_place flow_tile flow_top_place flow_top
+CHECK_STEPS := model bench_tile proofs review handoff_bad_inputs \
+    early_tile floorplan_check_tile slvt_check_tile flow_report_tile equiv_tile bad_inputs_tile \
+    early_top floorplan_check_top slvt_check_top flow_report_top equiv_top bad_inputs_top
+CI_STEPS := bench_top $(FLOW_STEPS) $(CHECK_STEPS)
 
+# Each step's own make runs one job at a time, so that it takes no slot from the other two lanes.
+STEP_MAKE = $(MAKE) --no-print-directory -j 1
+FLOW_MAKE = $(STEP_MAKE) PNR_THREADS=$(CI_FLOW_THREADS) SYNTH_THREADS=$(CI_FLOW_THREADS)
 ci_model := cd model && python3 -m pytest -q -p no:cacheprovider
 ci_bench_tile := signoff run signoff/gvd_tile.toml -j $(SIGNOFF_CORES) --only $(SIGNOFF_CHECKS_TILE) --out build/checks/signoff/gvd_tile.bench
 ci_bench_top := signoff run signoff/gvd_top.toml -j $(SIGNOFF_CORES_TOP) --only $(SIGNOFF_CHECKS_TOP) --out build/checks/signoff/gvd_top.bench
-ci_flow_tile_place := $(MAKE) --no-print-directory tile-place
-ci_flow_tile := $(MAKE) --no-print-directory tile-final
+ci_flow_tile_place := $(FLOW_MAKE) tile-place
+ci_flow_tile := $(FLOW_MAKE) tile-final
 ci_early_tile := signoff run signoff/gvd_tile.toml -j $(SIGNOFF_CORES) --early build/gvd_tile/placed.def --out build/checks/signoff/gvd_tile.early
-ci_floorplan_check_tile := $(MAKE) --no-print-directory floorplan-check-tile
-ci_slvt_check_tile := $(MAKE) --no-print-directory slvt-check-tile
-ci_flow_report_tile := $(MAKE) --no-print-directory flow-report-tile
-ci_equiv_tile := $(MAKE) --no-print-directory tile-equiv
-ci_flow_top_place := $(MAKE) --no-print-directory top-place
-ci_flow_top := $(MAKE) --no-print-directory top-final
+ci_floorplan_check_tile := $(STEP_MAKE) floorplan-check-tile
+ci_slvt_check_tile := $(STEP_MAKE) slvt-check-tile
+ci_flow_report_tile := $(STEP_MAKE) flow-report-tile
+ci_equiv_tile := $(STEP_MAKE) tile-equiv EQUIV_THREADS=$(CI_EQUIV_THREADS)
+ci_flow_top_place := $(FLOW_MAKE) top-place
+ci_flow_top := $(FLOW_MAKE) top-final
 ci_early_top := signoff run signoff/gvd_top.toml -j $(SIGNOFF_CORES) --early build/gvd_top/placed.def --out build/checks/signoff/gvd_top.early
-ci_floorplan_check_top := $(MAKE) --no-print-directory floorplan-check-top
-ci_slvt_check_top := $(MAKE) --no-print-directory slvt-check-top
-ci_flow_report_top := $(MAKE) --no-print-directory flow-report-top
-ci_equiv_top := $(MAKE) --no-print-directory top-equiv
-ci_bad_inputs_tile := $(MAKE) --no-print-directory bad-input-checks-tile
-ci_bad_inputs_top := $(MAKE) --no-print-directory bad-input-checks-top
-ci_proofs := $(MAKE) --no-print-directory proofs
+ci_floorplan_check_top := $(STEP_MAKE) floorplan-check-top
+ci_slvt_check_top := $(STEP_MAKE) slvt-check-top
+ci_flow_report_top := $(STEP_MAKE) flow-report-top
+ci_equiv_top := $(STEP_MAKE) top-equiv EQUIV_THREADS=$(CI_EQUIV_THREADS)
+ci_bad_inputs_tile := $(STEP_MAKE) bad-input-checks-tile
+ci_bad_inputs_top := $(STEP_MAKE) bad-input-checks-top
+ci_proofs := $(STEP_MAKE) proofs
+ci_review := $(STEP_MAKE) review-tests review-bad-inputs
+ci_handoff_bad_inputs := $(STEP_MAKE) handoff-bad-inputs
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	-$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS))
+	-$(MAKE) --no-print-directory -j 3 $(addprefix ci-,$(CI_STEPS))
 	python3 scripts/ci_summary.py $(CI_DIR) $(CI_STEPS)
 
 # Order of the steps: the top's flow needs the tile's views, and every check needs the stage it reads.
-ci-early_tile ci-flow_tile: ci-flow_tile_place
-ci-floorplan_check_tile ci-slvt_check_tile ci-flow_report_tile ci-equiv_tile ci-flow_top_place: ci-flow_tile
-ci-early_top ci-flow_top: ci-flow_top_place
-ci-floorplan_check_top ci-slvt_check_top ci-flow_report_top ci-equiv_top: ci-flow_top
-ci-bad_inputs_tile: ci-flow_tile
-ci-bad_inputs_top: ci-flow_top
+ci-flow_tile: ci-flow_tile_place
+ci-flow_top_place: ci-flow_tile
+ci-flow_top: ci-flow_top_place
+ci-early_tile: ci-flow_tile_place
+ci-floorplan_check_tile ci-slvt_check_tile ci-flow_report_tile ci-equiv_tile ci-bad_inputs_tile: ci-flow_tile
+ci-early_top: ci-flow_top_place
+ci-floorplan_check_top ci-slvt_check_top ci-flow_report_top ci-equiv_top ci-bad_inputs_top: ci-flow_top
+
+# The checks also wait for the one before them in CHECK_STEPS.
+previous_check :=
+$(foreach step,$(CHECK_STEPS),$(if $(previous_check),$(eval ci-$(step): | ci-$(previous_check)))$(eval previous_check := $(step)))
 
 # A step records its result and time and never stops the others.
 $(addprefix ci-,$(CI_STEPS)): ci-%:
 	@start=$$(date +%s); \
 	if ( $(ci_$*) ) > $(CI_DIR)/$*.log 2>&1 < /dev/null; then result=passed; else result=failed; fi; \
 	seconds=$$(( $$(date +%s) - start )); \
-	echo "$$result $$seconds" > $(CI_DIR)/$*.result; \
+	echo "$$result $$seconds $$start" > $(CI_DIR)/$*.result; \
 	echo "ci: $* $$result in $$seconds s"

@@ -51,13 +51,16 @@ def first(items):
 def items_of(figures):
     mode = figures["mode"]
     # Spare flops have their clock tied low until a change takes them, so they are unclocked by design.
-    spares = [name for name in figures["unconstrained"] if name.startswith("spare_")]
+    # The figures hold only the first names, so the spare pins are counted in the full listing.
+    listing = Path(figures["unconstrained_listing"]).read_text().splitlines()
+    spares = [line.strip() for line in listing if line.startswith((" ", "\t")) and line.strip().startswith("spare_")]
+    others = figures["unconstrained_count"] - len(spares)
     unconstrained = [name for name in figures["unconstrained"] if not name.startswith("spare_")]
     return [
         ("unmatched", figures["unmatched_count"] == 0,
          f"{mode}: {figures['unmatched_count']} queries of the constraints match nothing{first(figures['unmatched'])}"),
-        ("unconstrained", not unconstrained,
-         f"{mode}: {len(unconstrained)} unconstrained endpoints or unclocked registers{first(unconstrained)}, "
+        ("unconstrained", others == 0,
+         f"{mode}: {others} unconstrained endpoints or unclocked registers{first(unconstrained)}, "
          f"besides {len(spares)} pins of spare flops"),
         ("macros", figures["macro_fault_count"] == 0,
          f"{mode}: {figures['macros']} macros, {figures['macro_fault_count']} faults{first(figures['macro_faults'])}"),
