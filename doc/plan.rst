@@ -999,22 +999,25 @@ about 2 W/mm².
    50 µm, one bump a rail for every 50 x 50 µm, because the load is not
    uniform (below).
 
-The bumps stand on a square array of 25 µm, centred on the die with the
-outer pads 1 µm inside its edge, of which every other site carries a
-bump. Along each column the rails alternate, so every column and every
-row carries both rails. The array has 17 x 13 sites, 56 of them VDD and
-55 VSS.
+The bumps stand on a square array of 25 µm, as many sites as fit with
+the outer pads at least 1 µm inside the die's edge, centred on the die.
+Every other site carries a bump. Along each column the rails alternate,
+so every column and every row carries both rails. On the present die the
+array has 16 x 13 sites, 52 of them VDD and 52 VSS, and its outer pads
+stand 12.7 µm inside the west and east edges and 2.1 µm inside the
+south and north edges.
 
 The first-order model misses the layout's load, which is not uniform.
 The tiles draw their current through their own pins, and the top's own
 load is concentrated in the strips and the SRAM column on the east edge.
 With whole columns of one rail, the SRAM column lay 42 µm east of the
 nearest VDD column and read 2.51% of VDD drop, a miss. With the rails
-alternating in every column and pads out to the edges, sign-off on the
-top's build at the freeze commit reads 1.91% on VDD (at the FIFO of
-port 6, beside the SRAM column) and 1.80% on VSS. The tile's sign-off
-reads 0.34% on VDD and 0.35% on VSS, so the block's worst sum is 2.26%
-against 3%.
+alternating in every column, the top's sign-off on the build of commit
+3df968d reads 1.89% on VDD (at the SRAM of port 1, whose column now lies
+just east of the last column of pads) and 1.89% on VSS (at tile 7). The
+tile's sign-off reads 0.36% on VDD and 0.40% on VSS, so the block's worst
+sum is 2.29% against 3%. These figures rest on the 2 mW assumed for each
+SRAM and are estimates.
 
 Timing targets
 ==============

@@ -271,3 +271,43 @@ included. Runs on provisional tile views are estimates.
      - 0
      - 121,605
      - gvd_top_one_column
+   * - Tile for 8.1 µm strips (scratch build)
+     - tile
+     - final and GDS
+     - +17.6
+     - 0
+     - +15.9
+     - 5
+     - 0
+     - 9,306
+     - gvd_top_outline
+   * - Top, 8.1 µm strips (scratch build)
+     - top
+     - global route
+     - +76.8
+     - 0
+     - +10.1
+     - 62
+     -
+     - 121,790
+     - gvd_top_outline
+   * - Tile with spare cells
+     - tile
+     - final and GDS
+     - +17.5
+     - 0
+     - +15.8
+     - 6
+     - 0
+     - 9,439
+     - gvd_top_outline
+   * - Top, 8.1 µm strips, spare cells
+     - top
+     - final and GDS
+     - +80.7
+     - 0
+     - +10.4
+     - 33
+     - 0
+     - 121,996
+     - gvd_top_outline
