@@ -10,11 +10,14 @@ samples enter on its west edge. The ports, registers and protocols are
 specified in the Guangxi-VD interface document, and the derivations of the
 sizes and margins below are in the Guangxi-VD plan.
 
-Both levels give SIGNOFF PASS in the sign-off runs recorded at commit
-f9219a0 (tile and top, functional and shift modes). Unless a figure names
-another source, it comes from those runs or from the hand-off views of the
-same build (``make handoff``). Figures that rest on the SRAM's typical-only
-model or on the 2 mW assumed for each SRAM are marked as estimates.
+Release 1.0 is commit 3df968d. From a fresh clone of it with an empty
+build folder, ``make signoff`` and then the release runs of the sign-off
+command gave SIGNOFF PASS at the tile and at the top, in the functional and
+shift modes, with nothing open. Unless a figure names another source, it
+comes from those runs or from the hand-off views of the same build (``make
+handoff``), whose layout the later commits do not change. Figures that rest
+on the SRAM's typical-only model or on the 2 mW assumed for each SRAM are
+marked as estimates.
 
 Hand-off views
 ==============
@@ -67,11 +70,11 @@ built, with Liberty figures within 1% or 0.5 ps.
 Outline and pins
 ================
 
-The macro is a rectangle of 419.904 x 322.920 µm (135,595 µm², 1.300:1),
+The macro is a rectangle of 416.448 x 320.220 µm (133,355 µm², 1.301:1),
 with its core at 1.296 µm from the west and east edges and 1.080 µm from the
 south and north edges. The origin is the south-west corner. The 1,113 signal
-pins are shapes of 0.024 x 0.400 µm at the edge. The LEF of the
-hand-off is the reference for each position.
+pins are shapes of 0.024 x 0.400 µm at the edge, and the positions below
+are pin centres. The LEF of the hand-off is the reference for each position.
 
 .. list-table::
    :header-rows: 1
@@ -82,25 +85,26 @@ hand-off is the reference for each position.
      - Pins
    * - West
      - M4
-     - ``smp_*`` and ``dec_*``, 46 pins a port on a 0.768 µm pitch, port 0 at
-       the south, from y = 13.884 to 311.196 µm. Each port's group stands
-       beside the tile that it feeds, ports 0 to 3 in the southern half
+     - ``smp_*`` and ``dec_*``, 46 pins a port on a 0.816 µm pitch (0.768 µm
+       for port 3), port 0 at the south, from y = 9.756 to 312.060 µm. Each
+       port's group stands beside the tile that it feeds, ports 0 to 3 in
+       the southern half
    * - East
      - M4
      - ``dat_*``, 66 pins a port on a 0.384 µm pitch, port 0 at the south,
-       from y = 51.228 to 272.748 µm, beside the SRAM column
+       from y = 49.068 to 270.588 µm, beside the SRAM column
    * - North
      - M5
      - ``cfg_in_*`` and ``cfg_out_*`` (68 pins), then ``rst_fabric_n`` and
-       ``clk_fabric`` at the east end, on a 0.864 µm pitch from x = 358.044
-       to 417.660 µm
+       ``clk_fabric`` at the east end, on a 0.864 µm pitch from x = 354.780
+       to 414.396 µm
    * - South
      - M5
      - ``clk_core`` (x = 1.020 µm), ``rst_core_n`` and ``scan_en`` at the
        west end. ``scan_in`` and ``scan_out`` of the tile chains in four
        groups of 32 below the tile columns, 2.976 µm apart, and the top's own
-       chains (bits 64 to 71) at the east end, from x = 407.004 to
-       418.524 µm
+       chains (bits 64 to 71) at the east end, 0.768 µm apart from
+       x = 403.548 to 415.068 µm
 
 The front end should stand against the west edge, because the sample and
 decision budgets assume 4 fF loads and short wires.
@@ -115,18 +119,19 @@ from outside the outline.
 
 The supply nets are ``VDD`` and ``VSS``. Their pins are the M9 straps of the
 macro's mesh, 1.4 µm wide and running north to south from y = 1.071 to
-321.849 µm. Each rail has a strap every 5 µm, and the two rails stand 2.5 µm
-apart (84 VDD and 85 VSS straps).
+319.149 µm. Each rail has a strap every 5 µm, and the two rails stand 2.5 µm
+apart (83 VDD and 83 VSS straps).
 
 The IR analysis feeds each rail only at bump sites on its M9 straps, and the
-chip must supply both rails at those sites. The sites lie on a
-17 x 13 array at 25 µm, centred on the die with the outer pads 1 µm inside
-its edge, and every other site carries a 16 µm pad. The rails alternate
-along each column, so each rail has one bump for each 50 x 50 µm (56 VDD
-and 55 VSS). The feed points lie on the M9 straps of each rail under its
-pads, 504 for VDD and 660 for VSS. Their coordinates stand in the top's sign-off
-configuration (``signoff/gvd_top.toml``, ``power.sources``), which
-``make top-bumps`` writes from the floorplan.
+chip must supply both rails at those sites. The sites lie on a 16 x 13
+array at 25 µm, centred on the die, and every other site carries a 16 µm
+pad. The outer pads stand 12.7 µm inside the west and east edges and 2.1 µm
+inside the south and north edges. The rails alternate along each column, so
+each rail has one bump for each 50 x 50 µm (52 VDD and 52 VSS). Each pad
+lands on three M9 straps of its rail, and the analysis feeds each of them
+at three points under the pad, 468 feed points a rail. Their coordinates
+stand in the top's sign-off configuration (``signoff/gvd_top.toml``,
+``power.sources``), which ``make top-bumps`` writes from the floorplan.
 
 The specification allows a static drop of 3% of the supply per rail inside
 the macro. Because the drops of the two levels add, it is shared out as
@@ -138,14 +143,15 @@ chip's grid up to the pads belongs to the chip's budget.
 =====  ==============  ===================  ==========
 Rail   Tile (0.75%)    Top (2.25%)          Sum (3%)
 =====  ==============  ===================  ==========
-VDD    0.34%           1.91% (13.4 mV)      2.25%
-VSS    0.35%           1.80% (12.6 mV)      2.15%
+VDD    0.356%          1.886% (13.2 mV)     2.242%
+VSS    0.404%          1.889% (13.2 mV)     2.293%
 =====  ==============  ===================  ==========
 
-The top's worst VDD point is the FIFO of port 6 beside the SRAM column, and
-its worst VSS point is tile 0. Both top figures are estimates, because the
-SRAMs' current comes from their typical-only model and the assumed 2 mW
-each.
+The top's worst VDD point is the SRAM of port 1 (``u_fifo1``), in the
+column on the east edge, and its worst VSS point is tile 7, at the
+north-east corner of the tile array. The top figures and the sums are
+estimates, because the SRAMs' current comes from their typical-only model
+and the assumed 2 mW each.
 
 Clocks
 ======
@@ -173,41 +179,44 @@ port registers, which the port budgets count from.
      - Port registers off the mean (sign-off)
    * - clk_core
      - SS
-     - 473.7 to 512.0 ps
-     - 512.4 ps
-     - 11.4 ps (limit 44.45 ps)
+     - 492.3 to 544.5 ps
+     - 545.3 ps
+     - 12.2 ps (limit 44.45 ps)
    * - clk_core
      - TT
-     - 366.0 to 401.5 ps
-     - 400.4 ps
-     - 13.1 ps
+     - 379.0 to 423.7 ps
+     - 424.8 ps
+     - 10.4 ps
    * - clk_core
      - FF
-     - 302.5 to 339.6 ps
-     - 336.2 ps
-     - 14.0 ps
+     - 312.7 to 355.7 ps
+     - 356.0 ps
+     - 11.0 ps
    * - clk_fabric
      - SS
-     - 190.9 to 205.0 ps
-     - 224.5 ps
-     - 3.8 ps (limit 125 ps)
+     - 211.9 to 225.9 ps
+     - 240.8 ps
+     - 5.3 ps (limit 125 ps)
    * - clk_fabric
      - TT
-     - 148.9 to 159.6 ps
-     - 170.1 ps
-     - 4.2 ps
+     - 162.5 to 175.3 ps
+     - 182.2 ps
+     - 4.7 ps
    * - clk_fabric
      - FF
-     - 121.9 to 133.9 ps
-     - 139.5 ps
-     - 6.1 ps
+     - 133.7 to 146.8 ps
+     - 149.7 ps
+     - 5.2 ps
 
 Across the hierarchy, the flat timing check (``make flat-timing-top``) of
-the same build gives 545.2 ps of insertion from ``clk_core`` to the latest
-register and 21.2 ps of skew, late at SS with the constraints' 5% derates,
-against the specification's 650 ps and 120 ps. The SS model's minimum
-period is 850.3 ps for ``clk_core`` against its 889 ps, and 1,886.6 ps for
-``clk_fabric`` against 2.5 ns. In the shift mode both clocks run at 10 ns.
+the same layout gives 577.8 ps of insertion from ``clk_core`` to the latest
+register and 38.3 ps of skew, late at SS with the constraints' 5% derates,
+against the specification's 650 ps and 120 ps. At SS the minimum period of
+``clk_core`` is 873.0 ps inside a tile (the tile's model) and 808.3 ps over
+the top's own registers (the top's model), against 889 ps. The top's model
+does not carry the tile's figure, so a chip timed with it alone does not
+see the tiles' limit. The SS model's minimum period of ``clk_fabric`` is
+2,091.9 ps against 2.5 ns. In the shift mode both clocks run at 10 ns.
 
 Port budgets and constraints
 ============================
@@ -240,11 +249,12 @@ budgets can be applied against the mean arrivals in the clock table.
 
 The models leave out the constraints' path exceptions that name end points.
 The reset pins therefore carry setup and hold arcs to their clocks as if
-they were synchronous (at SS, ``rst_core_n`` asks for about 495 ps of hold
-at ``clk_core``). Both resets are asynchronous at the pins and enter through
-two-flop synchronizers. The chip should bound the wire from each reset pin
-to one core period, as the macro's constraints do, and drop the hold check
-on it.
+they were synchronous (at SS, with 20 ps transitions on both pins,
+``rst_core_n`` asks for 512 ps of hold at ``clk_core`` when it rises and
+525 ps when it falls). Both resets are asynchronous at the pins and enter
+through two-flop synchronizers. The chip should bound the wire from each
+reset pin to one core period, as the macro's constraints do, and drop the
+hold check on it.
 
 Resets
 ======
@@ -299,16 +309,16 @@ runs all eight ports at full rate, as the top's sign-off reports it:
 =========================  ======================  ===================================
 Part                       Power                   Basis
 =========================  ======================  ===================================
-Tiles                      8 x 45.95 = 367.6 mW    The tile's sign-off run on the
+Tiles                      8 x 46.41 = 371.3 mW    The tile's sign-off run on the
                                                    tile workload
 SRAMs                      8 x 6.2 = 49.8 mW       Estimate: each SRAM's Liberty power
-                                                   on the workload plus 2 mW
-Top's own cells            15.9 mW                 Clock 4.1, registers 8.3, logic
-                                                   3.5 mW
-Total                      433.4 mW                Estimate, through the SRAMs' share
+                                                   on the workload (4.2 mW) plus 2 mW
+Top's own cells            16.1 mW                 Clock 4.0, registers 8.3, logic
+                                                   3.8 mW
+Total                      437.2 mW                Estimate, through the SRAMs' share
 =========================  ======================  ===================================
 
-That is about 3.2 W/mm² over the die (estimate). The activity comes from a
+That is about 3.3 W/mm² over the die (estimate). The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 The SRAM model
@@ -342,10 +352,51 @@ inverted output, so every stage inverts the shifted data. During shift
 Spare cells
 ===========
 
-Spare gates are being added to each tile and to the top's strips for
-metal-only changes. This section will give their cell types, their groups
-and positions, and the tie nets through which a change reaches them, from
-the final build.
+Each tile and the top carry spare cells for metal-only changes, in groups
+of eleven placed with the rest of the logic:
+
+* ``TIELOx1``, which drives the group's tie net
+* two ``INVx2``, two ``NAND2x1`` and two ``NOR2x1``
+* one ``BUFx4``
+* one ``AO22x1``, which makes a 2:1 mux with one of the group's inverters
+  on its select
+* two ``SDFHx1`` scan flops (LVT)
+
+Every input of a group, the flops' clock, data, scan input and scan enable
+included, is held low by the group's tie net, and every other output is
+open. A change takes a cell by cutting its inputs off the tie net and
+wiring them and its output in metal. The spare flops are on no scan chain
+and their clock pins are tied low, so a flop brought into use must be
+wired to a clock, and scan does not reach it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 22 18
+
+   * - Level
+     - Placement
+     - Groups, cells, area
+     - Farthest register
+   * - Tile
+     - a grid of 7 x 9 groups over the core, about 13.6 x 16.4 µm apart
+     - 63, 693, 92.8 µm²
+     - 14.4 µm
+   * - Top
+     - 15 groups about 21 µm apart along the feeder strip, 7 in the FIFO
+       channel about 45 µm apart, and 6 along each of the south strip, the
+       north strip and the channel between the tile rows, about 64 µm apart
+     - 40, 440, 58.9 µm²
+     - 35.3 µm
+
+The macro therefore holds 8 x 693 + 440 = 5,984 spare cells. The farthest
+register is the Manhattan distance from any register of the level to the
+nearest spare flop, as the floorplan check measures it on the placed level.
+The cells are named by group, region and type: in the top, for example,
+``spare_west_0_nand2x1_0`` is the first ``NAND2x1`` of group 0 in the feeder
+strip, and ``spare_west_0_tie`` is that group's tie net. The tile's groups
+are in region ``core`` (``u_tile3/spare_core_12_bufx4_0``), and the top's
+in ``west``, ``east``, ``south``, ``north`` and ``channel``. The netlists and
+the GDS of the hand-off hold them.
 
 Known limitations
 =================
@@ -371,7 +422,8 @@ Known limitations
 * The SRAM is a placeholder (section The SRAM model).
 * The reset pins appear as synchronous inputs in the models (section Port
   budgets and constraints).
-* Sign-off's DRC deck ran on 278 of the top's 1,386 windows, which is its
-  own sample, and it does not judge the markers in the 14 rules that stock
-  blocks also break. ASAP7 has no LVS deck, so LVS traced the metal and vias
+* Sign-off's DRC deck ran on its own sample of windows, 278 of the top's
+  1,386 and 36 of the tile's 150, and it does not judge the markers in the
+  rules that stock blocks also break (15 rules at the top, 12 in the
+  tile). ASAP7 has no LVS deck, so LVS traced the metal and vias
   to the cells' pins and extracted no device.
