@@ -18,6 +18,13 @@ proc repair_routed {setup_margin hold_margin} {
         -extract_args [list -ext_model_file $::env(RCX_RULES)]
 }
 
+# POWER
+# Placement and repair price the switching power of a test in which the inputs move at random; the
+# setting lasts for the session, so each stage makes it again.
+proc price_switching_power {} {
+    set_power_test -vectorless
+}
+
 # REPORTS
 # Each failing endpoint with the share of logic, wire and skew in its miss.
 proc report_failing_endpoints {path} {

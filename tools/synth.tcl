@@ -37,6 +37,14 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 }
 read_rtl -top $design {*}$parameters {*}$::env(RTL_FILES)
 
+# HIERARCHY
+# For a breakdown by unit, every module keeps its border, with logic still optimised over the borders so
+# that the figures stay near those of the flat netlist; the flow's own netlist is flat.
+set keep_hierarchy [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY) eq "1"}]
+if {$keep_hierarchy} {
+    set_keep_hierarchy -all -across
+}
+
 # RESETS
 if {[llength $::env(RTL_RESETS)]} {
     set_reset_inputs $::env(RTL_RESETS)
@@ -70,7 +78,9 @@ set_clock_latency 0 [all_clocks]
 # specification's 35%.
 set_layout_estimate -figures {leak_price 0.25}
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $reports/stages
+# The goal of area pays less for the last picoseconds, which layout repair meets anyway: 2.3% fewer cells
+# on the tile at the same clock estimate (run record Tile area and power recovery).
+synthesize -goal area -effort $::env(SYNTH_EFFORT) -stages $reports/stages
 
 # REPORTS
 report_results > $reports/results.txt
@@ -81,5 +91,9 @@ report_cell_usage -flat > $reports/cells.txt
 report_check_types > $reports/limits.txt
 report_self_check > $reports/self_check.txt
 write_register_record $reports/registers.tsv
+if {$keep_hierarchy} {
+    report_cell_usage > $reports/cells_by_module.txt
+    report_power > $reports/power.txt
+}
 
 write_netlist -flat $netlist

@@ -16,6 +16,9 @@ EQUIV_THREADS ?= 4
 TOOL_ENV = TMPDIR=/tmp TERM=xterm
 
 # SYNTHESIS
+# The longest search on the sized cells: 1.3% fewer cells than at high effort on the tile of release 1.1
+# (50,655 against 51,353), in under two minutes on 8 threads.
+SYNTH_EFFORT ?= max
 # The design, files and constraints come in as SYNTH_* variables; see tools/synth.tcl.
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTHESIZE   = $(TOOL_ENV) SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) $(SYNTH_SCRIPT)
