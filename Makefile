@@ -3,7 +3,6 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-SYNTH_EFFORT ?= high
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 include tools/tools.mk

@@ -381,3 +381,143 @@ The review did not cover the layout side of the one-column floorplan
 (timing through the FIFO channel, the SRAM pins, IR drop), which the top's
 sign-off judges, nor gate-level behaviour, scan and the netlists. All its
 benches run on the RTL.
+
+Release 1.1 review of the look-ahead arithmetic
+===============================================
+
+Release 1.1 recovers area and power in the tile at the same function
+(section Size and the sizing parameter of the plan). Its change to the
+look-ahead (per-survivor terms selected per branch, the offset, widths
+from the ranges, survivor entries stored complemented) was reviewed
+before its RTL landed, against the specification and the changed plan
+alone. The review worked the ranges at one to four taps, the largest
+terms (a coefficient of -512 at level +2 gives +1,024), the floor
+identity, 300,000 random and extreme cases of the one-tap tree bit by bit,
+the saturation boundaries in stage B, the coset balance (400,000 cases
+with ties), the first advances after reset and the ACS compare. It found
+the four faults below, all in the plan's wording: the RTL already did
+what each fix says, and each row names the run that fails when the RTL
+is made to do what the faulty text said (a copy of the RTL with that one
+change, run on the tile bench and the review benches).
+
+Stage B's saturation (the sample less 127 or plus 128 now replaces the
+corrected sample before the 1D results, where three sets of 1D results
+were selected before), the LMS error (one sum S, and the sign from
+16 v + 15 - S, where two trees were built) and the LMS sample line (a ring
+of 19 clock-gated rows without reset, where a shift line of 608 flops
+shifted every advance) changed after that review. They got a second
+review of their own, on the specification and the plan alone, which
+worked the first 40 advances after reset with and without gaps, a core
+reset in mid-traffic, configuration writes around the first LMS update,
+scan shift and capture through the row gates, four-state simulation with
+the rows unknown, and stage B's widths. Its four findings are rows L5 to
+L8, again all in the plan's wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 36
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Odd survivor entries are stored complemented. Reset to 0 like
+       every other register, an odd entry holds the point (-1, -1, -1,
+       -1). Through the fill, output register O then reads 0xFFF and data
+       byte 0x02 at advances 0, 2 to 14 where the stage table gives 0,
+       and at three or four taps the first LMS update and P(1) read that
+       point as history.
+     - high
+     - The plan now says that odd entries reset to all ones, the stored
+       form of the reset point. The RTL did so
+     - With odd entries reset to 0, all 16 runs ``taps1_*`` to
+       ``taps4_*`` of ``make review-tests`` fail (``ERROR cycle 7: valid
+       0/0 symbol fff byte 02, model 0/0 000 00``). The locked tile bench
+       passes all nine runs on that copy, because it compares outputs
+       only while they are valid
+   * - L2
+     - The operand list at two to four taps could be read with P both in
+       the offset and in the history pair (a sum one too low), or with
+       every 11-bit term sign-inverted but only 4 x 1,024 in the offset
+       (3,072 too high at two taps).
+     - medium
+     - The plan now lists the operands for each tap count: P joins the
+       offset at one and two taps and the history pair (in ones'
+       complement) at three and four. Only the four lag-2 terms are
+       sign-inverted, and lag-3 terms are sign-extended
+     - ``taps2_*`` to ``taps4_*``, passed. With P also in the history at
+       two taps, ``taps2_collide`` and ``taps2_mixed`` fail
+   * - L3
+     - At one tap five operands take three compressors, whose carries
+       have three free low bits, against up to four missing ones (a lag-2
+       point of four positive levels). With y = 0 and an ISI coefficient
+       of 7 the sum is one low, x = -1 where 0 is required.
+     - low
+     - The plan now says that the last one is the carry-in of the final
+       adder. The RTL did so
+     - With that carry-in dropped, ``taps1_collide`` and ``taps1_mixed``
+       fail. The locked tile bench passes all nine runs on that copy
+   * - L4
+     - Stage B cannot decide saturation from the unsaturated corrected
+       sample alone: y = 127, S = 2,048 and y = -1, S = 0 both give -1,
+       the first saturating (x = 0) and the second not (x = -1).
+     - low
+     - The plan now says that L hands B the sample with the corrected
+       sample, and that B takes the estimate as their difference. The RTL
+       did so (the symbol sample register)
+     - With the estimate taken from the corrected sample alone, five of
+       the 20 review runs fail, ``taps3_mixed``, ``taps4_collide`` and
+       ``taps4_mixed`` among them. The locked tile bench passes all nine
+       runs on that copy
+
+   * - L5
+     - The plan listed every tile register as 0 at reset but for the
+       exceptions named, and the ring's one-hot row select was not among
+       them. A select of 0 never opens a row gate and reads y = 0 at every
+       advance: with c_isi[0] = 0, y(2) = 32, D(2) = +1 the error is 0,
+       but read as 0 it is -32 and c_isi[0] steps to -1.
+     - high
+     - The plan now says that the select resets to row 0 and that advance
+       *k* reads and writes row *k* mod 19. The RTL did so
+     - With the select reset to 0, 12 of the 20 review runs fail, every
+       ``taps3_*`` and ``taps4_*`` run among them. The locked tile bench
+       passes all nine runs on that copy
+   * - L6
+     - The plan took the LMS error's sign from 16 v + 15 - S alone, which
+       is wrong where the estimate saturates: with c_isi[0] = 500, two FEXT
+       coefficients of 308 and all lag-2 levels +2, S = 2,240, y = 98,
+       a = -1, the error is +3 but the rule gives -145.
+     - medium
+     - The plan now takes the sign of v - 127 or v + 128 where S lies
+       outside -2,048 to 2,047. The RTL did so
+     - With the saturation test removed, ``taps2_mixed``, ``taps3_mixed``
+       and ``taps4_mixed`` fail. The locked tile bench passes all nine
+       runs on that copy
+   * - L7
+     - The row gates stood behind "the LMS gate", which the plan did not
+       define. Had the ring run on the coefficient registers' clock, whose
+       gate also opens on a configuration write, a write in a gap would
+       overwrite the oldest row (y(22) replaced by y(40) at advance 40).
+     - medium
+     - The plan now says that the LMS clock is the pipeline's, gated by
+       the advance or the reset alone. The RTL did so
+     - With the LMS on the coefficient clock, ``taps1_mixed`` to
+       ``taps4_mixed`` fail. The locked tile bench passes all nine runs on
+       that copy
+   * - L8
+     - The plan's list of flops without reset named the sample rows but
+       not the synchronizers and spare flops, and its proof of the sample
+       line's lost reset no longer had a reset to lose. No check showed
+       that a row reaches the error signs only once written after reset.
+     - low
+     - The plan lists every flop without reset. The proof now starts the
+       rows at free values and shows that the signs and coefficients equal
+       those of a copy whose rows start at 0
+     - ``make proofs`` (``proof-lms-reset``), passed, and its bad input
+       (signs taken one advance early) fails
+
+The locked tile bench misses the faults of L1, L3 to L7 on the copies
+above, and the review benches catch each. The rows are listed with the
+mutant results in the README, section Verification.

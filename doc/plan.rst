@@ -306,13 +306,20 @@ that of the stage table in every cycle.
   keeps the late decisions off the 180 exchange multiplexers of each
   state. With three or four taps the partial sums P are exchanged the same
   way, with a decision register of their own.
-* Stage L hands stage B an 11-bit corrected sample (sample minus the
-  unsaturated estimate, -960 to 960), and B decides saturation. B finds
-  from the 11-bit value whether the estimate lies outside -128 to 127 and
-  then uses the sample minus 127 or plus 128 in place of the 9-bit
-  corrected sample. The look-ahead then has no saturation on its 32
-  branches, and its sum and the subtraction from the sample form one
-  carry-save tree.
+* Stage L hands stage B the corrected sample before saturation (sample
+  minus the unsaturated estimate), in as many bits as its range needs:
+  10 bits at one tap (-384 to 383) and 11 at two to four taps (-960 to
+  959 at four), together with the sample itself. B recovers the estimate
+  as the sample less that value, and where the estimate lies outside -128
+  to 127 it puts the sample minus 127 or plus 128 in place of the 9-bit
+  corrected sample before the 1D results. The look-ahead then has no
+  saturation on its 32 branches, and its sum and the subtraction from the
+  sample form one carry-save tree.
+* Odd survivor entries are stored complemented, and reset to all ones,
+  which is the stored form of the reset point (level 0 on every pair).
+  The kit's scan flops have only an inverted output, so each entry reads
+  the one before it without an inverter. The register exchange's outputs
+  are the true points.
 
 The datapath is built as follows.
 
@@ -324,11 +331,71 @@ The datapath is built as follows.
 * The arithmetic is chosen by path. The ACS compare uses parallel-prefix
   (Kogge-Stone) adders, and the six metric differences of each group of
   states come from the metric registers alone, so they are ready before
-  the candidate multiplexers settle. The look-ahead sums its terms in
-  carry-save form, and the LMS error sums its terms in a Wallace tree of
-  3:2 compressors. Both end in a parallel-prefix adder. Stage B adds the
-  distances in pairs with the same adders and decides each subset's coset
-  beside the sums, from the differences of the A and B distances.
+  the candidate multiplexers settle. Every other carry-propagate adder
+  (the look-ahead's, stage B's and the LMS error's) is left to synthesis,
+  which builds it for the time its path leaves. The look-ahead sums its
+  terms in carry-save form, and the LMS error sums its terms in a Wallace
+  tree of 3:2 compressors. Stage B adds the distances in pairs and decides
+  each subset's coset beside the sums, from the differences of the A and
+  B distances.
+
+Look-ahead arithmetic
+---------------------
+
+The corrected sample of pair *p* on a branch is x = y - floor(S / 16),
+where S is P plus every term in 1/16 of a sample step. That equals
+floor((16 y + 15 - S) / 16), so the look-ahead adds terms with their
+levels negated to an offset and keeps the top bits of the sum. Nothing
+is subtracted after the tree.
+
+* Offset. With one or two taps P is the rounding constant, the same for
+  every survivor, so the offset 16 y + 15 - P is formed once for each
+  pair. With three or four taps each survivor's P enters the branch's
+  tree in ones' complement and the offset is 16 (y + 1).
+* Lag-2 terms. A lag-2 point has in each pair either its 1D decision in
+  A (-2, 0 or +2) or its decision in B (-1 or +1), and the four branches
+  that leave one predecessor differ only in which of the two each pair
+  takes. So for each survivor, victim pair and pair the look-ahead forms
+  two negated terms, one from the A decision and one from the B decision
+  of the candidate set that the survivor's state uses (256 terms of 11
+  bits). Each branch then takes one of the two for each pair, by its
+  subset's coset-0 pattern and the coset bit.
+* Terms enter in ones' complement with their missing ones in the free
+  low bits of the carries. Each 11-bit term enters with its sign bit
+  inverted and without sign extension, and the offset carries the
+  constant -4 x 1024 that this leaves, so the upper bits of the tree add
+  only the offset and the carries.
+* Width. The sum is exact in 14 bits at one tap (|16 y + 15 - S| at most
+  6,143) and in 15 at two to four taps. The corrected sample is the sum's
+  bits from 4 up.
+
+The operands of one branch's tree are listed below. The history is one
+carry-save pair with one carry for each predecessor: its negated lag-3
+terms (sign-extended, no constant) and, at three or four taps, its P in
+ones' complement. Every missing one of a negated term sits in a free low
+bit of a compressor's carries, and the last one is the carry-in of the
+final adder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Taps
+     - Operands
+     - Compressors
+     - Ones
+   * - 1
+     - offset 16 y + 15 - P - 4,096, four lag-2 terms
+     - 3 (three levels)
+     - 4
+   * - 2
+     - offset 16 y + 15 - P - 4,096, four lag-2 terms, history pair
+     - 5 (four levels)
+     - 5
+   * - 3, 4
+     - offset 16 (y + 1) - 4,096, four lag-2 terms, history pair with P
+     - 5 (four levels)
+     - 5
 
 With one tap the tile has no lag-3 or later FEXT terms, so the P stage
 holds only the rounding constant and the look-ahead sums the four lag-2
@@ -374,18 +441,34 @@ of symbol *m* (the O register) and y(m) is the sample of symbol *m* as it
 entered the tile, held in a delay line aligned to D(m). The history
 D(m-1) to D(m-1-FEXT_TAPS) is held in registers that reset to 0.
 
+The delay line is a ring of 19 rows of 32 bits. A one-hot row select
+resets to row 0, so advance *k* (counted from 0 after reset) reads row *k*
+mod 19 as y(k-19) and writes the new sample into it, and the select then
+moves on. The LMS clock is the pipeline's, gated by the advance or the
+reset and by nothing else, so the ring takes exactly one sample an
+advance. Each row has a clock gate of its own behind it, enabled by its
+select, so one row is clocked in an advance where a shift line would
+clock all 608 flops. The rows have no reset: a row is read 19 advances
+after it was written, and the error signs take y(m) only once the output
+register holds a valid symbol, 18 advances after reset, by which time
+every row read has been written since the reset.
+
 1. In the advance after D(m) is written to O, the error of pair *p* is
    e_p(m) = y_p(m) - est_p(m) - 32 a_p(m). The estimate is formed from
    D(m-2) and older with the coefficients present in that advance, with the
    rounding and saturation above. The sign of each error (-1, 0 or +1) and
-   the needed symbol signs are registered in that advance.
+   the needed symbol signs are registered in that advance. The LMS forms
+   the sum S once. Where the estimate does not saturate (S from -2,048 to
+   2,047) the error's sign is that of 16 v + 15 - S, with v = y - 32 a,
+   and otherwise that of v - 127 or v + 128, so one tree serves both the
+   saturation test and the sign.
 2. In the next advance, if adaptation is enabled, c_isi[p] steps by
    step x sign(e_p) x sign(a_p(m-2)) and c_fext[p][q][t] by
    step x sign(e_p) x sign(a_q(m-2-t)). Results saturate to -512 to 511. A
    coefficient does not change when either sign is 0.
 
-The history registers and the sample delay line shift at every advance,
-during the fill too, so the first errors take the output register's
+The history registers shift and the ring takes one sample at every
+advance, during the fill too, so the first errors take the output register's
 contents from the fill as older decisions. The sign registers hold while
 the output register holds no valid symbol. They are 0 from reset, so no
 coefficient moves before the first valid error.
@@ -424,7 +507,9 @@ Reset and the first symbols
 ---------------------------
 
 At reset every tile register is 0 (survivor entries, metrics, candidates,
-P and the coefficients), except the LMS step, which is 1. Because stage A
+P and the coefficients), except the LMS step, which is 1, the odd
+survivor entries, stored complemented, and the LMS sample rows, which have
+no reset (section LMS adaptation). Because stage A
 runs two advances behind the input register, the ACS takes two steps
 before symbol 0 reaches it, and the reference model keeps both.
 
@@ -566,7 +651,9 @@ Both reset pins (``rst_core_n``, ``rst_fabric_n``) are asynchronous. Each
 is taken into its own clock domain by a two-flop synchronizer. Each
 domain's synchronized reset, not the pin, is then synchronized into the
 other domain. Inside, every flop has a synchronous reset, and the tile
-receives its reset already synchronized. Each reset must stay low for at
+receives its reset already synchronized. The exceptions are the
+synchronizer flops (below), the tile's LMS sample rows (section LMS
+adaptation) and the free flops among the spare cells. Each reset must stay low for at
 least 8 ``clk_fabric`` cycles.
 
 Reset structure
@@ -682,7 +769,10 @@ during a stall. The coefficient registers share one gate, whose enable is
 also ORed with a configuration write to any coefficient. LMS updates take
 place only in an advance, so they need no term of their own. The input
 register's data has a gate of its own, enabled by ``smp_valid``, and each
-feeder's deskew line one enabled by a valid sample.
+feeder's deskew line one enabled by a valid sample. Each of the 19 rows of
+the LMS sample ring has a gate behind the LMS gate (the pipeline's, enabled
+by the advance or the reset), enabled by its row select alone, since the
+rows have no reset.
 
 Floorplan
 =========

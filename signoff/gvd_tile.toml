@@ -37,3 +37,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 synth = "build/gvd_tile/synth.v"
 def = "build/gvd_tile/final.def"
 gds = "build/gvd_tile/final.gds"
+
+# Release 1.1 recovers cells and power at the same function and clock (plan, section Size and the
+# sizing parameter): a fifth fewer synthesized cells than release 1.0's 63,784, and the power at TT on
+# the workload from 46.41 mW to 40 mW.
+[[goal]]
+figure = "synth_cells"
+max = 51000
+
+[[goal]]
+figure = "power_mw"
+max = 40.0
