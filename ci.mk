@@ -46,7 +46,9 @@ flow-report-%: PNR_THREADS = $(REPORT_THREADS)
 # FLAT TIMING
 # The top with its eight tiles linked to the tile's routed netlist and parasitics; the tile alone gives its
 # own ACS loop and clock figures.
-LOOP_REGISTERS := u_acs.metric* u_acs.last_decision*
+# The loop starts at the state metrics and at the metric mux's registered decisions (metric_decision);
+# the point decisions feed the look-ahead, outside the loop.
+LOOP_REGISTERS := u_acs.metric*
 TILE_INSTANCES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 
 .PHONY: flat-timing-tile flat-timing-top

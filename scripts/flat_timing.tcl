@@ -68,13 +68,21 @@ lassign [register_slack min fast] hold hold_endpoint
 proc loop_slack {scope} {
     set prefix [expr {$scope eq "" ? "" : "$scope/"}]
     set registers {}
+    set matched {}
     foreach cell [get_cells ${prefix}*] {
         set name [get_name $cell]
         foreach pattern $::env(FLAT_LOOP_REGISTERS) {
             if {[string match $pattern $name]} {
                 lappend registers $cell
+                dict incr matched $pattern
                 break
             }
+        }
+    }
+    # A pattern that finds nothing would leave part of the loop untimed.
+    foreach pattern $::env(FLAT_LOOP_REGISTERS) {
+        if {![dict exists $matched $pattern]} {
+            error "the loop pattern $pattern finds no register in [expr {$scope eq "" ? "the design" : $scope}]"
         }
     }
     if {![llength $registers]} {

@@ -63,3 +63,6 @@ source $::env(LEVEL_DIR)/settings.tcl
 if {[info exists effort]} {
     set_repair_effort $effort
 }
+if {[info exists power_driven] && $power_driven} {
+    price_switching_power
+}

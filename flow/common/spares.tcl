@@ -34,6 +34,40 @@ foreach {region pitch} $spare_pitch {
     lappend boxes $region $box $pitch
 }
 
+# FIXED CELLS BY ROW
+# Groups in the regions that spare_firm names are held where the grid puts them, and the legalizer moves
+# other cells out of their way; such a group starts past any fixed cell (a tap) that it would cover.
+if {![info exists spare_firm]} {
+    set spare_firm {}
+}
+set fixed_spans [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+        dict lappend fixed_spans $y [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc clear_of_fixed {x y width} {
+    upvar fixed_spans fixed_spans
+    if {![dict exists $fixed_spans $y]} {
+        return $x
+    }
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span [dict get $fixed_spans $y] {
+            lassign $span x0 x1
+            if {$x < $x1 && $x + $width > $x0} {
+                set x $x1
+                set moved 1
+            }
+        }
+    }
+    return $x
+}
+
 # GROUPS
 set spare_count 0
 set spare_area 0.0
@@ -63,8 +97,15 @@ foreach {region box pitch} $boxes {
                 }
                 for {set copy 0} {$copy < $count} {incr copy} {
                     set inst [odb::dbInst_create $block $master "${name}_[string tolower [lindex [split $master_name _] 0]]_$copy"]
-                    $inst setLocation $x $y
-                    $inst setPlacementStatus PLACED
+                    if {$region in $spare_firm} {
+                        set x [clear_of_fixed $x $y [$master getWidth]]
+                        $inst setLocation $x $y
+                        $inst setPlacementStatus FIRM
+                        dict lappend fixed_spans $y [list $x [expr {$x + [$master getWidth]}]]
+                    } else {
+                        $inst setLocation $x $y
+                        $inst setPlacementStatus PLACED
+                    }
                     set x [expr {$x + [$master getWidth]}]
                     foreach iterm [$inst getITerms] {
                         if {[$iterm getSigType] in {POWER GROUND}} continue

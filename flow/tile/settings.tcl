@@ -58,8 +58,13 @@ set cts_max_skew 40
 set effort high
 set slew_margin 10
 set cap_margin 10
-set setup_margin 0
+set setup_margin 20
 set hold_margin 15
+
+# Placement and repair price the switching power of random inputs (power at TT on the workload 40.58 to
+# 39.71 mW). Without the setup margin of 20 ps they spent the slack on it, and the routed tile kept
+# only 6.5 ps (run record Tile area and power recovery).
+set power_driven 1
 
 # ROUTING
 set signal_layers M2-M6

@@ -289,8 +289,9 @@ def bump_sites(figures, report):
     pad = settings["bump_pad"]
 
     # Both rails together take every other site of a square array of half the pitch, centred on the die,
-    # whose outer pads stay 1 um inside the edge, so that the feeders on the west edge and the SRAM
-    # column on the east edge each lie under a column of pads. Along each column the rails alternate,
+    # whose outer pads stay 1 um inside the edge. The array is not aligned to the strips: on the built
+    # dies the first column of pads covers the east half of the feeders' strip, and the SRAM column lies
+    # just east of the last column of pads, whose straps feed it. Along each column the rails alternate,
     # so every column carries both; each rail keeps one bump per pitch squared.
     def sites(length):
         count = int((length - pad - 2.0) // (pitch / 2)) + 1

@@ -14,17 +14,19 @@ set feeder_rows {2 1}                   ;# rows of registers, then free rows, in
 # Every net between the west strip and the rest of the top runs along the north and south strips,
 # since the tiles block M2 to M6. In the routed top with 11.34 um strips the worst cut across a strip
 # (south, beside the feeders) held 220 wires on M4 and M6 against 413 tracks there, and the strips held
-# 10% of cells. At 8.1 um the same cut holds 181 wires against 294 tracks, and the strips set the
-# outline no longer: the feeders' strip does, at its density of 70%.
+# 10% of cells. At 8.1 um the same cut holds 181 wires against 294 tracks.
+# The feeders sit at 80% in their strip. With release 1.1's smaller tiles the strips' share of the die
+# grew, and at 70% the feeders' strip set a die of 61.1%; at 80% the north strip is at its 8.1 um and the
+# routed top reaches 62.2% with no router violation (run record Tile area and power recovery).
 # The gap between the tile rows keeps four tapped rows for repeaters of the nets that cross the array
 # on M7: unrepeated, a 350 um crossing reached 561 ps of slew against the 320 ps limit.
-# The eight SRAMs stand in one column, 225 um tall in a die over 320 um tall, with their pins facing
+# The eight SRAMs stand in one column, 225 um tall in a die of about 296 um, with their pins facing
 # the FIFO channel beside the tiles. Two columns side by side left 8.5 um more of east strip, which
 # held the top at 58.5% utilization.
 set top_layout {
     columns 4 rows 2 column_gap 0.864 row_gap 2.16
     sram_columns 1 sram_gap 4.32 sram_channel 3.456 sram_row_gap 0.04
-    feeder_density 0.70 strip_min 8.1
+    feeder_density 0.80 strip_min 8.1
 }
 set core_margins {left 1.296 right 1.296 bottom 1.08 top 1.08}
 set macro_halo {0.432 0.54}
@@ -73,13 +75,17 @@ set place_seed 1
 set scan_chains 8
 # Spare groups as in the tile, 1% of the top's own cell area, densest in the feeder strip, which holds
 # most of the top's registers, then in the FIFO channel, along the bus strips and in the channel between
-# the tile rows, where the placer puts some agent and reset registers.
+# the tile rows, where the placer puts some agent, reset and configuration registers. In the narrower
+# die of release 1.1 the channel's groups stood 71 um apart and a configuration register lay 52 um from
+# the nearest spare flop, so the channel's pitch is 40 um, and its groups are held in place while the
+# legalizer moves the channel's other cells: left free, they were pushed up to 40 um along the channel.
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_group {
     INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1
     AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_L 2
 }
-set spare_pitch {west {14 20} east {4 40} south {64 6} north {64 6} channel {64 2}}
+set spare_pitch {west {14 20} east {4 40} south {64 6} north {64 6} channel {40 2}}
+set spare_firm {channel}
 set scan_hook $::env(LEVEL_DIR)/scan.tcl
 # Seven core chains and one fabric chain, as the shift constraints time them.
 set scan_chain_ports {clk_core {64 65 66 67 68 69 70} clk_fabric {71}}
