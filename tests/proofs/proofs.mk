@@ -7,6 +7,8 @@ PROOF_ENV  = TMPDIR=/tmp TERM=xterm
 SBY_EXE    ?= sby
 
 # LMS SAMPLE LINE RESET
+# Since release 1.1 the sample rows have no reset, so the unit is proved beside a copy whose rows reset as
+# release 1.0's line did, the line whose lost reset was tile mutant 107 of that draw.
 # The .sby files read the probes from build/proofs/lms_reset/probes, so that folder is fixed.
 LMS_RESET_SRC = tests/proofs/lms_reset
 LMS_RESET_DIR = build/proofs/lms_reset
@@ -34,8 +36,9 @@ proof-lms-reset:
 	@echo "proof-lms-reset: proof passed, early fill failed as expected"
 
 # COMPARE SIGN AND THE PREFIX ADDER
-# Mutant 28 of the top's sign-off: one group-generate term of the prefix adder in an ACS compare held at
-# zero, at position 1 and span 1. The compare reads only bit 11 of that sum, which the node does not feed.
+# Mutant 25 of the top's sign-off (28 in the release 1.0 draw): one group-generate term of the prefix adder
+# in an ACS compare held at zero, at position 1 and span 1. The compare reads only bit 11 of that sum, which
+# the node does not feed.
 # The .sby files read the package copies from build/proofs/compare_carry/probes, so that folder is fixed.
 COMPARE_CARRY_SRC = tests/proofs/compare_carry
 COMPARE_CARRY_DIR = build/proofs/compare_carry
@@ -69,6 +72,13 @@ define proof_pass
 	    || { echo "$(4): $(1) did not pass"; tail -20 $(1).log; exit 1; }
 endef
 
+# $(call proof_pass_pdr,DIR,SBY_FILE,TASK,TARGET) runs one task of a proof, which must pass by PDR.
+define proof_pass_pdr
+	$(PROOF_ENV) $(SBY_EXE) -j $(PROOF_JOBS) -f -d $(1) $(2) $(3) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+	@read status rest < $(1)/status && test "$$status" = PASS && grep -q "engine_0 (abc pdr) returned PASS" $(1).log \
+	    || { echo "$(4): $(1) did not pass"; tail -20 $(1).log; exit 1; }
+endef
+
 # $(call proof_fail,DIR,SBY_FILE,TASK,ASSERTION,TARGET) runs one bounded task on a bad input, which must fail
 # through the named assertion alone.
 define proof_fail
@@ -80,9 +90,12 @@ define proof_fail
 endef
 
 # PARTIAL SUM LOAD
-# Mutants 19 and 21 of the top's sign-off: the partial sum's clock gate held open, and its loaded flag
-# held at one. Each changes the partial sum only while the look-ahead's coefficient copies are all zero,
-# and with zero copies the look-ahead gives the same result for any partial sum from 0 to 15.
+# Mutant 21 of the top's sign-off, the partial sum's loaded flag held at one, and mutant 19 of the release
+# 1.0 draw, its clock gate held open. Each changes the partial sum only while the look-ahead's coefficient
+# copies are all zero, and with zero copies the look-ahead gives the same result for any partial sum from
+# 0 to 15.
+# The zero copy check runs by PDR. Since release 1.1 each branch selects its lag-2 terms from its
+# predecessor's, and k-induction on all 32 branches did not finish within 15 minutes.
 PARTIAL_LOAD_SRC = tests/proofs/partial_load
 PARTIAL_LOAD_DIR = build/proofs/partial_load
 
@@ -93,7 +106,7 @@ proof-partial-load:
 	python3 $(PARTIAL_LOAD_SRC)/write_probes.py rtl/tile $(PARTIAL_LOAD_DIR)/probes
 	$(call proof_pass,$(PARTIAL_LOAD_DIR)/open_gate,$(PARTIAL_LOAD_SRC)/prove.sby,open_gate,$@)
 	$(call proof_pass,$(PARTIAL_LOAD_DIR)/stuck_loaded,$(PARTIAL_LOAD_SRC)/prove.sby,stuck_loaded,$@)
-	$(call proof_pass,$(PARTIAL_LOAD_DIR)/zero_copy,$(PARTIAL_LOAD_SRC)/zero_copy.sby,prove,$@)
+	$(call proof_pass_pdr,$(PARTIAL_LOAD_DIR)/zero_copy,$(PARTIAL_LOAD_SRC)/zero_copy.sby,prove,$@)
 	@# Bad inputs: the look-ahead on an open gate, and a partial sum of 16
 	$(call proof_fail,$(PARTIAL_LOAD_DIR)/ungated_open_gate,$(PARTIAL_LOAD_SRC)/ungated.sby,open_gate,partial_load_check.partial_match,$@)
 	$(call proof_fail,$(PARTIAL_LOAD_DIR)/ungated_stuck_loaded,$(PARTIAL_LOAD_SRC)/ungated.sby,stuck_loaded,partial_load_check.partial_match,$@)

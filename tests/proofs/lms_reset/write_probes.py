@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes probes from the tile's RTL: the LMS unit and output stage with state at ports, the LMS without its sample-line reset, the stage filling one advance early."""
+"""Writes probes from the tile's RTL: the LMS unit and output stage with state at ports, the LMS with a reset on its sample rows, the stage filling one advance early."""
 import re
 import sys
 from pathlib import Path
@@ -22,18 +22,25 @@ def rename(text, old, new):
 
 
 def lms_probes(text):
-    # The proof counts the line's fresh entries by the fill, so the line must be one entry longer than the fill
+    # The proof counts the fresh rows by the fill, so the ring must have one row more than the fill, start
+    # at row 0 and move one row an advance
     only(text, r"localparam int SAMPLE_DELAY\s*=\s*FILL_ADVANCES \+ 1;", "sample line length")
     only(text, r"^\s*end else if \(filled\) begin\s*\n\s*error_sign\s*<= next_error_sign;\s*\n"
                r"\s*symbol_sign\s*<= next_symbol_sign;", "sign registers loading under filled")
-    reset = r"sample_line[ \t]*<=[ \t]*'0;"
-    only(text, reset, "sample line reset")
-    shift = only(text, r"sample_line[ \t]*<=[ \t]*\{sample_line\[SAMPLE_DELAY-2:0\], sample\};",
-                 "sample line shift").group(0)
+    only(text, r"row_select <= SAMPLE_DELAY'\(1\);", "row select reset")
+    only(text, r"row_select <= \{row_select\[SAMPLE_DELAY-2:0\], row_select\[SAMPLE_DELAY-1\]\};", "row select rotation")
+    only(text, r"delayed = delayed \| \(\{\(PAIRS \* SAMPLE_WIDTH\)\{row_select\[row\]\}\} & sample_line\[row\]\);",
+         "read of the selected row")
+    enable = r"\.enable([ \t]*)\(row_select\[row\]\),"
+    gap = only(text, enable, "row gate enable").group(1)
+    write = (r"^([ \t]*)always_ff @\(posedge row_clock\[row\]\) begin\s*\n\s*sample_line\[row\] <= sample;\s*\n"
+             r"\s*end\n")
+    indent = only(text, write, "row write without reset").group(1)
 
     ports = (
         "  output logic [FEXT_TAPS-1:0][PAIRS-1:0][1:0]                            symbol_sign,\n"
         "  output logic [FILL_ADVANCES:0][PAIRS-1:0][SAMPLE_WIDTH-1:0]             probe_line,\n"
+        "  output logic [FILL_ADVANCES:0]                                          probe_select,\n"
         "  output logic [POINT_WIDTH-1:0]                                          probe_decided,\n"
         "  output logic [FEXT_TAPS:0][POINT_WIDTH-1:0]                             probe_history\n"
         ");"
@@ -42,13 +49,22 @@ def lms_probes(text):
                          ports, "symbol_sign port")
     probe = replace_once(probe, r"^endmodule",
                          "  assign probe_line    = sample_line;\n"
+                         "  assign probe_select  = row_select;\n"
                          "  assign probe_decided = decided;\n"
                          "  assign probe_history = history;\n\n"
                          "endmodule", "end of gvd_lms")
 
-    # Mutant 107 takes the shift in place of the reset
-    lost = replace_once(probe, reset, shift, "sample line reset")
-    return rename(probe, "gvd_lms", "gvd_lms_probe"), rename(lost, "gvd_lms", "gvd_lms_probe_lost_reset")
+    # The copy's rows reset as release 1.0's line did, with the reset in their gates' enable as the tile has it
+    reset = replace_once(probe, enable, f".enable{gap}(row_select[row] | !rst_n),", "row gate enable")
+    reset = replace_once(reset, write,
+                         f"{indent}always_ff @(posedge row_clock[row]) begin\n"
+                         f"{indent}  if (!rst_n) begin\n"
+                         f"{indent}    sample_line[row] <= '0;\n"
+                         f"{indent}  end else begin\n"
+                         f"{indent}    sample_line[row] <= sample;\n"
+                         f"{indent}  end\n"
+                         f"{indent}end\n", "row write without reset")
+    return rename(probe, "gvd_lms", "gvd_lms_probe"), rename(reset, "gvd_lms", "gvd_lms_probe_line_reset")
 
 
 def stage_probes(text):
@@ -74,10 +90,10 @@ def main():
     out = Path(sys.argv[2])
     out.mkdir(parents=True, exist_ok=True)
 
-    lms, lost = lms_probes((rtl / "gvd_lms.sv").read_text())
+    lms, line_reset = lms_probes((rtl / "gvd_lms.sv").read_text())
     stage, early = stage_probes((rtl / "gvd_output_stage.sv").read_text())
 
-    for name, text in (("gvd_lms_probe", lms), ("gvd_lms_probe_lost_reset", lost),
+    for name, text in (("gvd_lms_probe", lms), ("gvd_lms_probe_line_reset", line_reset),
                        ("gvd_output_stage_probe", stage), ("gvd_output_stage_probe_early", early)):
         (out / f"{name}.sv").write_text(text)
 

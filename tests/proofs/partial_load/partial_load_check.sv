@@ -18,7 +18,9 @@ module partial_load_check
   input  logic [PAIRS-1:0][COEF_WIDTH-1:0]                                       isi_coef,
   input  logic [PAIRS-1:0][AGGRESSORS-1:0][near_taps(FEXT_TAPS)-1:0][COEF_WIDTH-1:0] fext_near,
   input  logic [STATES-1:0][POINT_WIDTH-1:0]                                     survivor_newest,
-  input  logic [STATES-1:0][BRANCHES-1:0][PAIRS-1:0][CODE_WIDTH-1:0]            branch_code
+  input  logic [STATES-1:0][PAIRS-1:0][1:0]                                     survivor_a,
+  input  logic [STATES-1:0][PAIRS-1:0][1:0]                                     survivor_b,
+  input  logic [STATES-1:0][BRANCHES-1:0][PAIRS-1:0]                            branch_in_a
 );
 
   localparam int WIDTH = partial_width(FEXT_TAPS);
@@ -117,7 +119,9 @@ module partial_load_check
     .fext_near       (fext_near),
     .partial         (partial_original),
     .survivor_newest (survivor_newest),
-    .branch_code     (branch_code),
+    .survivor_a      (survivor_a),
+    .survivor_b      (survivor_b),
+    .branch_in_a     (branch_in_a),
     .choice          (choice),
     .corrected       (),
     .symbol_sample   (),

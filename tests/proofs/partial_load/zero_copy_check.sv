@@ -12,20 +12,23 @@ module zero_copy_check
   input  logic [PAIRS-1:0][AGGRESSORS-1:0][near_taps(FEXT_TAPS)-1:0][COEF_WIDTH-1:0] fext_near,
   input  logic [STATES-1:0][PAIRS-1:0][partial_width(FEXT_TAPS)-1:0]             partial,
   input  logic [STATES-1:0][POINT_WIDTH-1:0]                                     survivor_newest,
-  input  logic [STATES-1:0][BRANCHES-1:0][PAIRS-1:0][CODE_WIDTH-1:0]            branch_code,
+  input  logic [STATES-1:0][PAIRS-1:0][1:0]                                     survivor_a,
+  input  logic [STATES-1:0][PAIRS-1:0][1:0]                                     survivor_b,
+  input  logic [STATES-1:0][BRANCHES-1:0][PAIRS-1:0]                            branch_in_a,
   input  logic [STATES-1:0][BRANCHES-1:0]                                       choice
 );
 
-  localparam int NEAR = near_taps(FEXT_TAPS);
+  localparam int NEAR      = near_taps(FEXT_TAPS);
+  localparam int CORRECTED = corrected_width(FEXT_TAPS);
 
-  logic [STATES-1:0][PAIRS-1:0][SCALED_WIDTH-1:0]               corrected;
+  logic [STATES-1:0][PAIRS-1:0][CORRECTED-1:0]                  corrected;
   logic [PAIRS-1:0][SAMPLE_WIDTH-1:0]                           symbol_sample;
   logic [PAIRS-1:0][COEF_WIDTH-1:0]                             isi_copy;
   logic [PAIRS-1:0][AGGRESSORS-1:0][NEAR-1:0][COEF_WIDTH-1:0]   fext_copy;
 
   logic                                                         in_range;
   logic                                                         judged = 1'b0;
-  logic [STATES-1:0][PAIRS-1:0][SCALED_WIDTH-1:0]               expected;
+  logic [STATES-1:0][PAIRS-1:0][CORRECTED-1:0]                  expected;
 
   gvd_lookahead_probe #(
     .FEXT_TAPS (FEXT_TAPS)
@@ -37,7 +40,9 @@ module zero_copy_check
     .fext_near       (fext_near),
     .partial         (partial),
     .survivor_newest (survivor_newest),
-    .branch_code     (branch_code),
+    .survivor_a      (survivor_a),
+    .survivor_b      (survivor_b),
+    .branch_in_a     (branch_in_a),
     .choice          (choice),
     .corrected       (corrected),
     .symbol_sample   (symbol_sample),
@@ -62,7 +67,7 @@ module zero_copy_check
     judged <= rst_n && isi_copy == '0 && fext_copy == '0;
     for (int s = 0; s < STATES; s++) begin
       for (int p = 0; p < PAIRS; p++) begin
-        expected[s][p] <= (|choice[s]) ? SCALED_WIDTH'(signed'(sample[p])) : '0;
+        expected[s][p] <= (|choice[s]) ? CORRECTED'(signed'(sample[p])) : '0;
       end
     end
   end
