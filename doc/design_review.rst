@@ -512,11 +512,14 @@ L8, again all in the plan's wording.
        line's lost reset no longer had a reset to lose. No check showed
        that a row reaches the error signs only once written after reset.
      - low
-     - The plan lists every flop without reset. The proof now starts the
-       rows at free values and shows that the signs and coefficients equal
-       those of a copy whose rows start at 0
+     - The plan lists every flop without reset. The proof sets the LMS
+       beside a copy whose rows reset and shows by k-induction that every
+       row written since the reset, the row select, the decision and the
+       history agree in both; its probe script checks on the RTL's text
+       that the sign registers load only from these and only under the
+       fill flag
      - ``make proofs`` (``proof-lms-reset``), passed, and its bad input
-       (signs taken one advance early) fails
+       (the fill flag one advance early) fails
 
 The locked tile bench misses the faults of L1, L3 to L7 on the copies
 above, and the review benches catch each. The rows are listed with the

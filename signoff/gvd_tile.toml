@@ -48,3 +48,8 @@ max = 51000
 [[goal]]
 figure = "power_mw"
 max = 40.0
+
+# The outline of release 1.1 at 66% from its cell area (88.128 x 137.700 um), below the limit's 14,444.
+[[goal]]
+figure = "die_area_um2"
+max = 12136.0

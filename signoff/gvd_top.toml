@@ -375,3 +375,9 @@ built = "build/handoff/gvd_top/gvd_top_ss.lib"
 [[rebuilt]]
 committed = "views/gvd_top_ff.lib"
 built = "build/handoff/gvd_top/gvd_top_ff.lib"
+
+# The outline of release 1.1 at 62% and 1.3:1 from the areas of its tiles, SRAMs and own cells
+# (385.344 x 296.460 um), below the limit's 133,700.
+[[goal]]
+figure = "die_area_um2"
+max = 114240.0

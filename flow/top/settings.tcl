@@ -75,10 +75,13 @@ set place_seed 1
 set scan_chains 8
 # Spare groups as in the tile, 1% of the top's own cell area, densest in the feeder strip, which holds
 # most of the top's registers, then in the FIFO channel, along the bus strips and in the channel between
-# the tile rows, where the placer puts some agent, reset and configuration registers. In the narrower
-# die of release 1.1 the channel's groups stood 71 um apart and a configuration register lay 52 um from
-# the nearest spare flop, so the channel's pitch is 40 um, and its groups are held in place while the
-# legalizer moves the channel's other cells: left free, they were pushed up to 40 um along the channel.
+# the tile rows, where the placer puts some agent, reset and configuration registers. The channel's
+# groups are held in place while the legalizer moves its other cells: left free in the narrower die of
+# release 1.1, they were pushed up to 40 um along the channel, and a configuration register lay 55 um
+# from the nearest spare flop. At 40 um and held they reach every register within 38 um; global routing
+# then leaves gcell edges over capacity at the channel's west end, which the router clears. At 64 um
+# and held, a tile's scan output took a 594 um detour round the north-west corner and missed the
+# functional period by 250 ps.
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_group {
     INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1
