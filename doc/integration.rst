@@ -10,14 +10,14 @@ samples enter on its west edge. The ports, registers and protocols are
 specified in the Guangxi-VD interface document, and the derivations of the
 sizes and margins below are in the Guangxi-VD plan.
 
-Release 1.0 is commit 3df968d. From a fresh clone of it with an empty
-build folder, ``make signoff`` and then the release runs of the sign-off
-command gave SIGNOFF PASS at the tile and at the top, in the functional and
-shift modes, with nothing open. Unless a figure names another source, it
-comes from those runs or from the hand-off views of the same build (``make
-handoff``), whose layout the later commits do not change. Figures that rest
-on the SRAM's typical-only model or on the 2 mW assumed for each SRAM are
-marked as estimates.
+Release 1.1 is a later commit of this repository, which the README names.
+Its tiles are smaller than those of release 1.0, with the same function and
+port behaviour, and it is built and signed off the same way. Release 1.0
+stays buildable from commit 3df968d. Unless a figure names another source,
+it comes from the ``make signoff`` run of release 1.1 or from the hand-off
+views of the same build (``make handoff``). Figures that rest on the SRAM's
+typical-only model or on the 2 mW assumed for each SRAM are marked as
+estimates.
 
 Hand-off views
 ==============
@@ -55,8 +55,9 @@ lists the files with their sizes and SHA-256 sums.
    * - SPEF
      - One file a corner and a level. ASAP7 has one set of extraction rules
        and no RC corners, so the three files of a level are one extraction.
-       They hold the same nets with the same total capacitance, and differ
-       only in how a few nets are divided into nodes
+       They hold the same nets with the same total capacitance (within
+       0.0002% on one net of the tile), and differ only in how a few nets
+       are divided into nodes
    * - SDC
      - ``*.func.sdc`` and ``*.shift.sdc`` of both levels, copies of the
        project's constraints (section Port budgets and constraints)
@@ -70,7 +71,7 @@ built, with Liberty figures within 1% or 0.5 ps.
 Outline and pins
 ================
 
-The macro is a rectangle of 416.448 x 320.220 µm (133,355 µm², 1.301:1),
+The macro is a rectangle of 385.344 x 296.460 µm (114,239 µm², 1.300:1),
 with its core at 1.296 µm from the west and east edges and 1.080 µm from the
 south and north edges. The origin is the south-west corner. The 1,113 signal
 pins are shapes of 0.024 x 0.400 µm at the edge, and the positions below
@@ -85,26 +86,26 @@ are pin centres. The LEF of the hand-off is the reference for each position.
      - Pins
    * - West
      - M4
-     - ``smp_*`` and ``dec_*``, 46 pins a port on a 0.816 µm pitch (0.768 µm
-       for port 3), port 0 at the south, from y = 9.756 to 312.060 µm. Each
-       port's group stands beside the tile that it feeds, ports 0 to 3 in
-       the southern half
+     - ``smp_*`` and ``dec_*``, 46 pins a port on a 0.720 µm pitch, port 0
+       at the south, from y = 11.004 to 288.156 µm. Each port's group
+       stands beside the tile that it feeds, ports 0 to 3 in the southern
+       half
    * - East
      - M4
      - ``dat_*``, 66 pins a port on a 0.384 µm pitch, port 0 at the south,
-       from y = 49.068 to 270.588 µm, beside the SRAM column
+       from y = 38.268 to 259.788 µm, beside the SRAM column
    * - North
      - M5
      - ``cfg_in_*`` and ``cfg_out_*`` (68 pins), then ``rst_fabric_n`` and
-       ``clk_fabric`` at the east end, on a 0.864 µm pitch from x = 354.780
-       to 414.396 µm
+       ``clk_fabric`` at the east end, on a 0.816 µm pitch from x = 327.276
+       to 383.580 µm
    * - South
      - M5
      - ``clk_core`` (x = 1.020 µm), ``rst_core_n`` and ``scan_en`` at the
        west end. ``scan_in`` and ``scan_out`` of the tile chains in four
-       groups of 32 below the tile columns, 2.976 µm apart, and the top's own
+       groups of 32 below the tile columns, 2.736 µm apart, and the top's own
        chains (bits 64 to 71) at the east end, 0.768 µm apart from
-       x = 403.548 to 415.068 µm
+       x = 372.444 to 383.964 µm
 
 The front end should stand against the west edge, because the sample and
 decision budgets assume 4 fF loads and short wires.
@@ -118,20 +119,21 @@ outline, so the chip routes no signal over the macro and reaches the pins
 from outside the outline.
 
 The supply nets are ``VDD`` and ``VSS``. Their pins are the M9 straps of the
-macro's mesh, 1.4 µm wide and running north to south from y = 1.071 to
-319.149 µm. Each rail has a strap every 5 µm, and the two rails stand 2.5 µm
-apart (83 VDD and 83 VSS straps).
+macro's mesh, 1.4 µm wide and running north to south from y = 1.071 µm to
+295.530 µm (VDD) and 295.389 µm (VSS). Each rail has a strap every 5 µm, and
+the two rails stand 2.5 µm apart (76 VDD and 77 VSS straps).
 
 The IR analysis feeds each rail only at bump sites on its M9 straps, and the
-chip must supply both rails at those sites. The sites lie on a 16 x 13
+chip must supply both rails at those sites. The sites lie on a 15 x 12
 array at 25 µm, centred on the die, and every other site carries a 16 µm
-pad. The outer pads stand 12.7 µm inside the west and east edges and 2.1 µm
+pad. The outer pads stand 9.7 µm inside the west and east edges and 2.7 µm
 inside the south and north edges. The rails alternate along each column, so
-each rail has one bump for each 50 x 50 µm (52 VDD and 52 VSS). Each pad
-lands on three M9 straps of its rail, and the analysis feeds each of them
-at three points under the pad, 468 feed points a rail. Their coordinates
-stand in the top's sign-off configuration (``signoff/gvd_top.toml``,
-``power.sources``), which ``make top-bumps`` writes from the floorplan.
+each rail has one bump for each 50 x 50 µm (45 VDD and 45 VSS). A VDD pad
+lands on four M9 straps of its rail and a VSS pad on three, and the
+analysis feeds each of them at three points under the pad, 540 VDD and 405
+VSS feed points. Their coordinates stand in the top's sign-off
+configuration (``signoff/gvd_top.toml``, ``power.sources``), which ``make
+top-bumps`` writes from the floorplan.
 
 The specification allows a static drop of 3% of the supply per rail inside
 the macro. Because the drops of the two levels add, it is shared out as
@@ -143,15 +145,16 @@ chip's grid up to the pads belongs to the chip's budget.
 =====  ==============  ===================  ==========
 Rail   Tile (0.75%)    Top (2.25%)          Sum (3%)
 =====  ==============  ===================  ==========
-VDD    0.356%          1.886% (13.2 mV)     2.242%
-VSS    0.404%          1.889% (13.2 mV)     2.293%
+VDD    0.379%          1.97% (13.8 mV)      2.35%
+VSS    0.362%          1.84% (12.9 mV)      2.20%
 =====  ==============  ===================  ==========
 
-The top's worst VDD point is the SRAM of port 1 (``u_fifo1``), in the
-column on the east edge, and its worst VSS point is tile 7, at the
-north-east corner of the tile array. The top figures and the sums are
+The top's worst VDD point is the FIFO of port 1 beside the SRAM column, and
+its worst VSS point the FIFO of port 4 there. Both top figures are
 estimates, because the SRAMs' current comes from their typical-only model
-and the assumed 2 mW each.
+and the assumed 2 mW each. They come from the top's IR check run again with
+the feed points of release 1.1's outline (``make top-bumps``), after the
+first run had read those of release 1.0.
 
 Clocks
 ======
@@ -179,44 +182,44 @@ port registers, which the port budgets count from.
      - Port registers off the mean (sign-off)
    * - clk_core
      - SS
-     - 492.3 to 544.5 ps
-     - 545.3 ps
-     - 12.2 ps (limit 44.45 ps)
+     - 456.7 to 507.0 ps
+     - 507.9 ps
+     - 13.1 ps (limit 44.45 ps)
    * - clk_core
      - TT
-     - 379.0 to 423.7 ps
-     - 424.8 ps
-     - 10.4 ps
+     - 358.4 to 398.6 ps
+     - 401.4 ps
+     - 12.7 ps
    * - clk_core
      - FF
-     - 312.7 to 355.7 ps
-     - 356.0 ps
-     - 11.0 ps
+     - 299.6 to 335.9 ps
+     - 339.5 ps
+     - 13.4 ps
    * - clk_fabric
      - SS
-     - 211.9 to 225.9 ps
-     - 240.8 ps
-     - 5.3 ps (limit 125 ps)
+     - 241.7 to 273.3 ps
+     - 258.4 ps
+     - 21.9 ps (limit 125 ps)
    * - clk_fabric
      - TT
-     - 162.5 to 175.3 ps
-     - 182.2 ps
-     - 4.7 ps
+     - 184.3 to 208.3 ps
+     - 195.9 ps
+     - 17.3 ps
    * - clk_fabric
      - FF
-     - 133.7 to 146.8 ps
-     - 149.7 ps
-     - 5.2 ps
+     - 150.8 to 170.8 ps
+     - 160.3 ps
+     - 16.7 ps
 
 Across the hierarchy, the flat timing check (``make flat-timing-top``) of
-the same layout gives 577.8 ps of insertion from ``clk_core`` to the latest
-register and 38.3 ps of skew, late at SS with the constraints' 5% derates,
+the same layout gives 537.9 ps of insertion from ``clk_core`` to the latest
+register and 39.1 ps of skew, late at SS with the constraints' 5% derates,
 against the specification's 650 ps and 120 ps. At SS the minimum period of
-``clk_core`` is 873.0 ps inside a tile (the tile's model) and 808.3 ps over
+``clk_core`` is 858.8 ps inside a tile (the tile's model) and 796.1 ps over
 the top's own registers (the top's model), against 889 ps. The top's model
 does not carry the tile's figure, so a chip timed with it alone does not
 see the tiles' limit. The SS model's minimum period of ``clk_fabric`` is
-2,091.9 ps against 2.5 ns. In the shift mode both clocks run at 10 ns.
+1,547.4 ps against 2.5 ns. In the shift mode both clocks run at 10 ns.
 
 Port budgets and constraints
 ============================
@@ -250,8 +253,8 @@ budgets can be applied against the mean arrivals in the clock table.
 The models leave out the constraints' path exceptions that name end points.
 The reset pins therefore carry setup and hold arcs to their clocks as if
 they were synchronous (at SS, with 20 ps transitions on both pins,
-``rst_core_n`` asks for 512 ps of hold at ``clk_core`` when it rises and
-525 ps when it falls). Both resets are asynchronous at the pins and enter
+``rst_core_n`` asks for 479 ps of hold at ``clk_core`` when it rises and
+491 ps when it falls). Both resets are asynchronous at the pins and enter
 through two-flop synchronizers. The chip should bound the wire from each
 reset pin to one core period, as the macro's constraints do, and drop the
 hold check on it.
@@ -309,16 +312,16 @@ runs all eight ports at full rate, as the top's sign-off reports it:
 =========================  ======================  ===================================
 Part                       Power                   Basis
 =========================  ======================  ===================================
-Tiles                      8 x 46.41 = 371.3 mW    The tile's sign-off run on the
+Tiles                      8 x 39.71 = 317.7 mW    The tile's sign-off run on the
                                                    tile workload
 SRAMs                      8 x 6.2 = 49.8 mW       Estimate: each SRAM's Liberty power
                                                    on the workload (4.2 mW) plus 2 mW
-Top's own cells            16.1 mW                 Clock 4.0, registers 8.3, logic
-                                                   3.8 mW
-Total                      437.2 mW                Estimate, through the SRAMs' share
+Top's own cells            15.8 mW                 Clock 4.0, registers 8.2, logic
+                                                   3.6 mW
+Total                      383.3 mW                Estimate, through the SRAMs' share
 =========================  ======================  ===================================
 
-That is about 3.3 W/mm² over the die (estimate). The activity comes from a
+That is about 3.4 W/mm² over the die (estimate). The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 The SRAM model
@@ -344,7 +347,7 @@ Scan
 Scan is full, with 72 chains, each within one clock domain. Port bits
 ``scan_in[8t+c]`` and ``scan_out[8t+c]`` carry chain *c* of tile *t*, bits
 64 to 70 the top's ``clk_core`` flops and bit 71 its ``clk_fabric``
-flops. In the built netlists a tile chain holds 492 or 493 flops, the top's
+flops. In the built netlists a tile chain holds 490 or 491 flops, the top's
 core chains 987 or 988 and its fabric chain 870. The scan flop has only an
 inverted output, so every stage inverts the shifted data. During shift
 ``scan_en`` also opens all clock gates through their test enables.
@@ -378,17 +381,18 @@ wired to a clock, and scan does not reach it.
      - Groups, cells, area
      - Farthest register
    * - Tile
-     - a grid of 7 x 9 groups over the core, about 13.6 x 16.4 µm apart
-     - 63, 693, 92.8 µm²
-     - 14.4 µm
+     - a grid of 6 x 8 groups over the core, about 14.5 x 17.0 µm apart
+     - 48, 528, 70.7 µm²
+     - 18.2 µm
    * - Top
-     - 15 groups about 21 µm apart along the feeder strip, 7 in the FIFO
-       channel about 45 µm apart, and 6 along each of the south strip, the
-       north strip and the channel between the tile rows, about 64 µm apart
-     - 40, 440, 58.9 µm²
-     - 35.3 µm
+     - 14 groups about 21 µm apart along the feeder strip, 7 in the FIFO
+       channel about 42 µm apart, 5 along each of the south and north strips
+       about 71 µm apart, and 8 in the channel between the tile rows, about
+       44 µm apart and held in place there
+     - 39, 429, 57.4 µm²
+     - 37.8 µm
 
-The macro therefore holds 8 x 693 + 440 = 5,984 spare cells. The farthest
+The macro therefore holds 8 x 528 + 429 = 4,653 spare cells. The farthest
 register is the Manhattan distance from any register of the level to the
 nearest spare flop, as the floorplan check measures it on the placed level.
 The cells are named by group, region and type: in the top, for example,
@@ -422,8 +426,8 @@ Known limitations
 * The SRAM is a placeholder (section The SRAM model).
 * The reset pins appear as synchronous inputs in the models (section Port
   budgets and constraints).
-* Sign-off's DRC deck ran on its own sample of windows, 278 of the top's
-  1,386 and 36 of the tile's 150, and it does not judge the markers in the
-  rules that stock blocks also break (15 rules at the top, 12 in the
+* Sign-off's DRC deck ran on its own sample of windows, 234 of the top's
+  1,170 and 36 of the tile's 126, and it does not judge the markers in the
+  rules that stock blocks also break (15 rules at the top, 11 in the
   tile). ASAP7 has no LVS deck, so LVS traced the metal and vias
   to the cells' pins and extracted no device.

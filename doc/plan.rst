@@ -858,46 +858,61 @@ tap cells, and exclude fillers.
 
 We size the strips from their contents and give the rest to the tiles.
 The table gives the figures before and after the strips were narrowed to
-the die-area goal of 133,700 µm² (run record Top outline at 62%).
+the die-area goal of 133,700 µm² (run record Top outline at 62%), and
+those of release 1.1, whose tiles are 16% smaller (run record Tile area
+and power recovery).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - Quantity
      - Before (build of f9219a0)
-     - After
+     - Release 1.0
+     - Release 1.1
    * - West strip (feeders)
+     - 14.688 µm
      - 14.688 µm
      - 14.688 µm
    * - East strip (FIFO channel, SRAMs)
      - 12.960 µm
      - 12.960 µm
+     - 12.960 µm
    * - South and north strips
      - 11.340 and 11.340 µm
      - 8.100 and 8.640 µm
+     - 8.640 and 8.100 µm
    * - Tile
      - 96.768 x 147.960 µm
      - 95.904 x 149.580 µm
+     - 88.128 x 137.700 µm
    * - Die
      - 419.904 x 322.920 µm = 135,595 µm²
      - 416.448 x 320.220 µm = 133,355 µm²
+     - 385.344 x 296.460 µm = 114,239 µm²
    * - Utilization, top and tile
      - 61.1%, 66.6%
      - 62.3%, 66.5% (62.9% and 67.1% with the spare cells)
+     - 62.4%, 66.5% (62.9% and 67.1% with the spare cells)
 
 * East strip: 12.96 µm. The eight SRAMs stand in one column, port 0 at
   the south, placed R0 with their pins (M4, on the west edge) facing a
   FIFO channel of 4.32 µm between the tiles and the column. The column is
-  225 µm tall in a core of 318.1 µm. Two columns side by side, the first
+  225 µm tall in a core of 294.3 µm (318.1 µm in release 1.0). Two columns side by side, the first
   plan, left 8.5 µm more of east strip and held the top at 58.5%. M1 to M4
   are blocked over each SRAM, so the FIFO logic of each port lies in the
   channel and above and below the column, and its wires cross the SRAMs
   on M5 and above.
 * West strip: 14.69 µm. The feeders hold about 645 flops a port (input,
   channel and tile registers, 4 x 16 x 8 deskew entries, settings and the
-  decision register), about 5,150 in all. At a local density of 70% they
-  need 14.3 µm over the core's height. This strip now sets the outline.
+  decision register), about 5,150 in all. In release 1.0 they sat at a
+  local density of 70% and needed 14.3 µm over the core's height, and
+  this strip set the outline. With the tiles of release 1.1 the strips'
+  share of the die grew: at 70% the feeders needed 15.5 µm, and the die
+  came out at 386.208 x 297.000 µm and 61.1%. At 80% they need 13.6 µm of
+  the 14.69, the north strip sets the outline at its 8.1 µm, and the top
+  reaches 62.4%, with no router violation and the feeders' paths at
+  +91 ps.
 * North and south strips: at least 8.1 µm each. Every net between the
   west strip and the rest of the top runs along these strips, because the
   tiles block M2 to M6, and the strips hold few cells (10% of their area
@@ -913,14 +928,14 @@ the die-area goal of 133,700 µm² (run record Top outline at 62%).
 * Gaps: 0.864 µm between columns and 2.16 µm between the rows. The row gap
   keeps four tapped rows for the repeaters of the nets that cross the
   array on M7.
-* Tiles: 95.904 x 149.580 µm, the tile core sized from its own cell area
-  with a growth of 1.08 over the scan netlist at 66%, and shaped so that
-  four tiles across and two up, with these strips and gaps, give the top
-  its 1.3:1 outline. Narrower strips make the tile taller and narrower.
-  The height is 277 double rows.
+* Tiles: 88.128 x 137.700 µm (95.904 x 149.580 µm in release 1.0), the
+  tile core sized from its own cell area with a growth of 1.08 over the
+  scan netlist at 66%, and shaped so that four tiles across and two up,
+  with these strips and gaps, give the top its 1.3:1 outline. Narrower
+  strips make the tile taller and narrower. The height is 255 double rows.
 
 The tile pins take a small part of the tile's outer edge (about 120 signal
-pins on 96.8 µm). The top can cross a tile only on M7, which is vertical.
+pins on 88.1 µm). The top can cross a tile only on M7, which is vertical.
 
 Spare cells
 -----------
@@ -1244,33 +1259,246 @@ outlines from each netlist.
   reach 8.1 µm. Spare cells count in neither figure (section Spare
   cells).
 
-RTL freeze
-----------
+Where the cells and the power go
+--------------------------------
 
-The RTL is frozen at commit 995a23a, the last commit that changed
-``rtl/``. From here on an RTL change needs a reason from a report, a
-review finding or a failing test, and coverage runs in CI at both levels.
-The measured areas below come from the build of the frozen RTL (the
-floorplan check after routing) and the tile's sign-off.
+Release 1.0's tile (commit 3df968d) was synthesized again with every
+module kept (``make tile-breakdown`` at 1.0's settings). That listing
+counts 74,437 cells, 17% over the flat netlist's 63,784, because the 32
+estimators are then built once for the worst of their places and nothing
+is shared across the kept borders. The flat figures charge each cell of the
+flat netlist to the units whose registers it feeds, split evenly where it
+feeds several (``scripts/breakdown.py``), and the power comes from the
+instance powers of the sign-off power check on the routed tile (TT,
+workload activity), charged the same way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 14 14 12 13 13
+
+   * - Unit (1.0)
+     - Cells, kept
+     - µm², kept
+     - Registers
+     - Cells, flat
+     - mW, routed
+   * - Look-ahead: 32 branch estimators
+     - 40,480
+     - 4,388.9
+     - 0
+     - 33,000
+     - 20.40
+   * - Look-ahead: selection, sample terms, coefficient copy,
+       corrected-sample and sample registers
+     - 1,936
+     - 313.3
+     - 544 (160, 352, 32)
+     -
+     -
+   * - Branch metric (B)
+     - 15,939
+     - 1,943.6
+     - 832
+     - 15,975
+     - 9.71
+   * - Survivor memory
+     - 6,048
+     - 903.8
+     - 1,504
+     - 7,783
+     - 8.22
+   * - LMS
+     - 3,034
+     - 442.5
+     - 660
+     - 3,124
+     - 2.80
+   * - ACS
+     - 1,061
+     - 160.7
+     - 128
+     - 2,080
+     - 1.43
+   * - Coefficients, register port, output stage
+     - 1,486
+     - 221.1
+     - 237
+     - 1,683
+     - 0.72
+   * - Tile level (input register, logic moved over the borders), clock
+       gates, partial sum
+     - 4,453
+     - 534.5
+     - 34
+     - 139
+     - 3.13 (clock tree 2.43)
+   * - Total
+     - 74,437
+     - 8,908.3
+     - 3,939
+     - 63,784
+     - 46.41
+
+What each unit needs
+--------------------
+
+The formats set the widths. A coefficient has 10 bits with 9 fraction
+bits and a level is a multiple of 32, so a lag-2 term (c x 32 x level, in
+sample steps) carries 4 fraction bits and has 11 bits with its sign, up to
++-1,024 in 1/16 of a step. At one tap the estimate's numerator
+16 y + 15 - S is exact in 14 bits and the corrected sample in 10 (section
+Look-ahead arithmetic). A distance has 8 bits, a pair sum 9, a branch
+metric 10 and a state metric 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 15 15
+
+   * - Stage
+     - Operators at one tap
+     - Registers
+     - Cells at one
+       a bit
+   * - I, P
+     - none
+     - 33, 1
+     -
+   * - L
+     - 256 term formations of 11 bits; for each of the 128 branches and
+       victim pairs four 11-bit term selects, three rows of 3:2
+       compressors on 11 to 14 bits and a 14-bit adder of which 10 bits
+       are kept; 32 one-hot 4:1 selects of 10 bits
+     - 512 (coefficient copy 160, corrected samples 320, sample 32)
+     - 16,900
+   * - B
+     - for each survivor and pair a 10-bit subtraction (its top three
+       bits), a 9-bit saturation select and the 1D results (two
+       constant additions, two 8-bit magnitudes, a 7-bit lean); for each
+       survivor 8 pair sums of 9 bits, 16 coset sums of 10 bits, 8
+       balances of 9 bits and 8 selects of 10 bits
+     - 832 (metrics 640, cosets 64, 1D decisions 128)
+     - 9,700
+   * - A
+     - 12 metric differences, 32 compares and 32 path sums of 12 bits,
+       8 one-hot 4:1 selects of 12 bits, the candidate selects
+     - 128
+     - 2,400
+   * - Survivors, O
+     - 1,392 exchange selects of one bit (4:1), 8 newest points; the
+       inverse map
+     - 1,504, 27
+     - 4,800
+   * - LMS, coefficients
+     - 4 sums of five operands in 15 bits, 16 saturating 10-bit updates
+     - 679, 160
+     - 2,300
+
+The cell column counts one cell for each select bit, full adder and
+register, two for each 4:1 select bit and 1.5 for each adder bit. It comes
+to about 36,000 cells. Synthesis gives 50,954 for release 1.1 and gave
+63,784 for 1.0. The largest differences are these.
+
+* Inverters. The kit's full adder and its scan flop give only inverted
+  outputs, and synthesis keeps the RTL's polarity in every register. The
+  1.1 netlist holds 7,173 inverters (14% of its cells), 2,537 of them after
+  full adders and 1,019 after flops. The survivor entries are stored in
+  alternate polarity for this reason.
+* Speed where the clock binds. L and B both end within 3 ps of the clock
+  at synthesis, so their adders are built in parallel forms and their
+  selects in faster cells than the count above assumes.
+* In 1.0 the look-ahead decoded each branch's point into four terms anew
+  in each of the 32 branches (about 88 cells a branch and victim pair),
+  summed them in five compressor rows instead of three, and ended each
+  branch in a 16-bit parallel-prefix adder whose speed only some paths
+  needed.
+
+Release 1.1
+-----------
+
+Release 1.1 took those differences out of the RTL and the synthesis
+settings, and priced switching power in the tile's placement and repair
+(run record Tile area and power recovery). The look-ahead's structure is
+described in section Look-ahead arithmetic. Cells are the flat netlists'
+and power the routed tiles' at TT on the workload, both charged to units
+as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - 1.0 cells
+     - 1.1 cells
+     - 1.0 mW
+     - 1.1 mW
+   * - Look-ahead
+     - 33,000
+     - 25,122
+     - 20.40
+     - 18.30
+   * - Branch metric
+     - 15,975
+     - 13,322
+     - 9.71
+     - 8.15
+   * - Survivor memory
+     - 7,783
+     - 6,218
+     - 8.22
+     - 7.32
+   * - LMS
+     - 3,124
+     - 2,288
+     - 2.80
+     - 1.22
+   * - ACS
+     - 2,080
+     - 2,124
+     - 1.43
+     - 1.36
+   * - Clock tree buffers
+     -
+     -
+     - 2.43
+     - 2.06
+   * - Total
+     - 63,784
+     - 50,954
+     - 46.41
+     - 39.71
+
+RTL freeze
+----------
+
+The RTL of release 1.1 is frozen at commit b0eaa5b, the last commit that
+changed ``rtl/``; release 1.0's was frozen at 995a23a. The change needed
+this release's area and power recovery as its reason. From here on an RTL
+change needs a reason from a report, a review finding or a failing test,
+and coverage runs in CI at both levels. The measured areas below come from
+the build of the frozen RTL (the floorplan check after routing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
    * - Item
-     - Measured
-   * - Tile cell area
-     - 9,345.1 µm² routed, 9,289.7 µm² in sign-off
-   * - Top's own cell area
-     - 5,190.3 µm² routed
-   * - SRAMs
-     - 8 x 229.3 = 1,834.4 µm² (Liberty), 8 x 234.1 = 1,872.6 µm² (LEF
-       outline)
+     - 1.0
+     - 1.1
+   * - Tile cell area, routed
+     - 9,345.1 µm²
+     - 7,896.0 µm²
+   * - Top's own cell area, routed
+     - 5,190.3 µm²
+     - 5,236.2 µm²
+   * - SRAMs (LEF outline)
+     - 1,872.6 µm²
+     - 1,872.6 µm²
    * - Counted at the top
-     - 5,190.3 + 8 x 9,345.1 + 1,872.6 = 81,823.7 µm²
+     - 81,823.7 µm²
+     - 70,276.8 µm²
 
-At the specification's utilizations and 1.3:1 these areas give the
-following outlines.
+At the specification's utilizations these areas give the following
+outlines.
 
 .. list-table::
    :header-rows: 1
@@ -1281,21 +1509,23 @@ following outlines.
      - At 1.3:1
      - Built
    * - Tile, 66%
-     - 14,159 µm²
-     - 135.7 x 104.4 µm
-     - core 95.040 x 147.960 µm, die 95.904 x 149.580 µm
+     - 11,964 µm²
+     - 124.7 x 95.9 µm
+     - core 87.264 x 136.080 µm, die 88.128 x 137.700 µm
    * - Top, 62%
-     - 131,974 µm²
-     - core 414.2 x 318.6 µm, die 416.8 x 320.8 µm
-     - core 413.856 x 318.060 µm, die 416.448 x 320.220 µm
+     - 113,350 µm²
+     - core 383.9 x 295.3 µm
+     - core 382.752 x 294.300 µm, die 385.344 x 296.460 µm
 
 The tile is not built at 1.3:1. Its shape is chosen so that four tiles
 across and two up, with the strips and gaps, give the top its 1.3:1
-outline, which the specification sets for the block. The top's die of
-133,355 µm² lies within the 62% outline (133,700 µm² with the built die
-margins), and the top measures 62.3% (section Floorplan). Before the
-north and south strips were narrowed it was 419.904 x 322.920 µm, 1.4%
-over that outline, at 61.1%.
+outline, which the specification sets for the block. The tile measures
+66.5% after routing. The top's core is 0.6% under the 62% outline, and
+the top measures 62.4% (section Floorplan). The die-area goals of the
+project's configurations follow these outlines: 12,136 µm² for the tile
+(88.128 x 137.700 µm) and 114,240 µm² for the top (385.344 x 296.460 µm),
+against the limits of 14,444 and 133,700 µm², which release 1.0 met with
+14,345 and 133,355 µm².
 
 Verification plan
 =================

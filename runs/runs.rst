@@ -311,3 +311,63 @@ included. Runs on provisional tile views are estimates.
      - 0
      - 121,996
      - gvd_top_outline
+   * - Tile, release 1.1 RTL without the LMS ring (scratch build)
+     - tile
+     - final and GDS
+     - +31.2
+     - 0
+     - +16.0
+     -
+     - 0
+     - 7,824
+     - gvd_tile_recovery
+   * - Tile with the LMS ring (scratch build)
+     - tile
+     - final and GDS
+     - +33.2
+     - 0
+     - +15.5
+     - 3
+     - 0
+     - 7,932
+     - gvd_tile_recovery
+   * - Tile, switching power priced (scratch build)
+     - tile
+     - final and GDS
+     - +6.5
+     - 0
+     - +16.0
+     - 3
+     - 0
+     - 7,725
+     - gvd_tile_recovery
+   * - Tile, release 1.1
+     - tile
+     - final and GDS
+     - +30.3
+     - 0
+     - +15.9
+     - 1
+     - 0
+     - 7,967
+     - gvd_tile_recovery
+   * - Top, spare groups held at 64 µm
+     - top
+     - final and GDS
+     - -249.7
+     - -249.7
+     - +10.1
+     - 188
+     - 0
+     - 104,262
+     - gvd_tile_recovery
+   * - Top, release 1.1
+     - top
+     - final and GDS
+     - +91.3
+     - 0
+     - +10.1
+     - 254
+     - 0
+     - 104,248
+     - gvd_tile_recovery

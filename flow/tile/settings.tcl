@@ -40,8 +40,8 @@ set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.72
 set place_seed 1
 set scan_chains 8
-# Spare groups of about 1.5 um2 on a 7 x 9 grid, 1% of the tile's cell area. No register is more than
-# 15 um (Manhattan) from a spare flop.
+# Spare groups of about 1.5 um2 on a grid of 13.5 x 16.4 um, about 1% of the tile's cell area (6 x 8
+# groups in release 1.1's tile). No register is more than 20 um (Manhattan) from a spare flop.
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_group {
     INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1

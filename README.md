@@ -10,60 +10,84 @@ configuration on a 400 MHz fabric clock. The hard macro is built on ASAP7.
 
 <img src="runs/gvd_top_final.png" width="480" alt="Routed top: two rows of four tiles, the feeder strip on the west edge and the SRAM column on the east edge">
 
-**Status: signed off at both levels.** From a fresh clone of commit `3df968d` with an empty build
-folder, `make signoff` gives SIGNOFF PASS at the tile and at the top, in both modes (`func` and
-`shift`), with the die-area goals of both levels, and every own check and proof passes (run record
-`runs/closure_signoff.rst`, figures in `runs/signoff.csv`). Nothing is listed open in
-`signoff/pending`. The figures below come from that run unless marked otherwise.
+**Status: release 1.1.** Release 1.1 recovers a fifth of the tile's cells and 14% of its power at the
+same function, ports and clock: 50,954 synthesized cells (1.0: 63,784) and 39.71 mW at TT on the
+workload (1.0: 46.41 mW), which meets the goals of 51,000 cells and 40.0 mW in the tile's
+configuration. The tile's die shrinks from 14,345 to 12,135 um2 and the block's from 133,355 to
+114,239 um2. The RTL changed for this job alone (plan, section Size and the sizing parameter; run
+record `runs/gvd_tile_recovery.rst`). Section Releases gives the commits and verdicts. Nothing is
+listed open in `signoff/pending`.
 
-**RTL freeze.** The RTL is frozen at commit `995a23a`, the last commit that changed `rtl/`. An RTL
-change needs a reason from a report, a review finding or a failing test. The review of the design
-as built found none (`doc/design_review.rst`, rows R13 to R16).
+**RTL freeze.** The RTL of release 1.1 is frozen at commit `b0eaa5b`, the last commit that changed
+`rtl/`. An RTL change needs a reason from a report, a review finding or a failing test. The look-ahead
+change was reviewed on the specification and the plan before it landed, and the later stage B and LMS
+changes in a second review (`doc/design_review.rst`, rows L1 to L8).
 
 ## Targets and results
 
-Figures marked (flow) come from the flow's own reports and (own check) from the project's scripts,
-on the same build. Figures that rest on the SRAM's typical-only model or on the 2 mW assumed for
-each SRAM are estimates, marked (est.). FEXT_TAPS is 1, the value nearest the planned tile size
-(`runs/gvd_tile_synth.rst`).
+Figures come from the sign-off run of the release 1.1 build unless marked (flow) for the flow's own
+reports or (own check) for the project's scripts on the same build. Figures that rest on the SRAM's
+typical-only model or on the 2 mW assumed for each SRAM are estimates, marked (est.). FEXT_TAPS is 1,
+the value nearest the planned tile size (`runs/gvd_tile_synth.rst`).
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C (hold at FF) | 889 ps | setup +23.9 ps, hold +15.4 ps | setup +84.4 ps, hold +9.5 ps (paths through the SRAMs est.) | sign-off (slack) |
-| ACS loop slack, each of eight instances | >= 0 | +30.3 ps (own check) | +30.3 ps in all eight (own check) | flat timing (`make flat-timing-top`) |
+| Core clock at SS, 0.63 V, 100 C (hold at FF) | 889 ps | setup +37.9 ps, hold +15.5 ps | setup +75.5 ps, hold +9.2 ps (paths through the SRAMs est.) | sign-off (slack) |
+| ACS loop slack, each of eight instances | >= 0 | +51.9 ps (own check) | +51.9 ps in all eight (own check) | flat timing (`make flat-timing-top`) |
 | Latency, `smp_data` to `dec_symbol` | <= 30 cycles + deskew | 20 cycles in the tile | 24 cycles + deskew, every port and pair | top bench assertion (`tb/gvd_top_tb.sv`, `LATENCY_BOUND`) |
-| Clock insertion | <= 650 ps | 227.3 ps (own check) | 577.8 ps across the hierarchy (own check) | flat timing |
-| Clock skew | <= 60 ps in a tile, <= 120 ps across | 14.2 ps (own check) | 14.2 ps in each tile, 38.3 ps across (own check) | flat timing |
-| Port registers near the mean clock arrival | 44.45 ps (5% of the period) | 8.1 ps | 20.8 ps | sign-off (clocks) |
-| Die area (goal from 62% and 66% at 1.3:1) | <= 14,444 um2 tile, <= 133,700 um2 top | 14,345 um2 | 133,355 um2 | sign-off (goals) |
-| Outline | block 1.3:1, wider than tall | 95.904 x 149.580 um, the floorplan's shape of the tile (four across and two up give the block's 1.3:1) | 416.448 x 320.220 um, 1.300:1 | floorplan |
-| Utilization | 66% tile, 62% top | 66.5% (67.1% with spare cells) | 62.3% (62.9% with spare cells) (own check) | floorplan check |
-| Spare cells | about 1% of cell area | 693 cells, 92.8 um2 | 440 cells, 58.9 um2 | floorplan check |
-| SLVT share | <= 35% of cells | 21.6% | 2.4% | SLVT check |
-| Static IR drop, 2 mW per SRAM | 0.75% tile + 2.25% top | 0.36% VDD, 0.40% VSS | 1.89% VDD, 1.89% VSS (est.) | sign-off (ir) |
-| Power at TT on the workload | | 46.41 mW | 437.2 mW, tiles included (est.) | sign-off (power) |
+| Clock insertion | <= 650 ps | 232.8 ps (own check) | 537.9 ps across the hierarchy (own check) | flat timing |
+| Clock skew | <= 60 ps in a tile, <= 120 ps across | 12.1 ps (own check) | 12.2 ps in each tile, 39.1 ps across (own check) | flat timing |
+| Port registers near the mean clock arrival | 44.45 ps (5% of the period) | 6.9 ps | 21.9 ps | sign-off (clocks) |
+| Die area (goal from 62% and 66% at 1.3:1) | <= 14,444 um2 tile, <= 133,700 um2 top; release 1.1's outlines 12,136 and 114,240 um2 | 12,135 um2 | 114,239 um2 | sign-off (goals) |
+| Outline | block 1.3:1, wider than tall | 88.128 x 137.700 um, the floorplan's shape of the tile (four across and two up give the block's 1.3:1) | 385.344 x 296.460 um, 1.300:1 | floorplan |
+| Utilization | 66% tile, 62% top | 66.5% (67.1% with spare cells) | 62.4% (62.9% with spare cells) (own check) | floorplan check |
+| Spare cells | about 1% of cell area | 528 cells, 70.7 um2 | 429 cells, 57.4 um2 | floorplan check |
+| SLVT share | <= 35% of cells | 16.5% | 3.9% | SLVT check |
+| Static IR drop, 2 mW per SRAM | 0.75% tile + 2.25% top | 0.38% VDD, 0.36% VSS | 1.97% VDD, 1.84% VSS (est.) | sign-off (ir) |
+| Power at TT on the workload | goal 40.0 mW a tile (release 1.1) | 39.71 mW | 383.3 mW, tiles included (est.) | sign-off (power) |
 | Throughput | 8 bits a cycle a port | 8.000 | 8.000 | bench workload |
-| Cells | plan 37,000 a tile, 28,000 top | 63,784 | 20,697 of its own | synthesis |
+| Cells | plan 37,000 a tile, 28,000 top; goal 51,000 a tile (release 1.1) | 50,954 | 20,773 of its own | synthesis |
 | DRC, LVS | clean | clean | clean | sign-off (decks) |
-| Mutants, coverage | 85% / 70% caught, 90% lines and branches | 100% / 95%, 100% / 100% | 90% / 95%, 100% / 100% | sign-off |
+| Mutants, coverage | 85% / 70% caught, 90% lines and branches | 100% / 100%, 100% / 100% | 93% / 95%, 100% / 100% | sign-off |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `3df968d`, tagged `v1.0`. In a fresh clone of it with an empty build folder,
-`make signoff` and then `signoff run --release` on each level gave these verdicts
-(`runs/closure_signoff.rst`, `runs/release_1.0_signoff.txt`):
+A release is named by its commit: the checkout holds no tags. Each builds from its own commit with
+`make` in a fresh clone standing beside the lock, and `make signoff` then signs it off.
 
-| Level | `make signoff` | Release run |
+| Release | Commit | What changed | `make signoff` (fresh clone) | `signoff run --release` |
+|---|---|---|---|---|
+| 1.0 | `3df968d` | first release | SIGNOFF PASS, tile 26 and top 29 passed | SIGNOFF PASS, tile 28 and top 31 passed |
+| 1.1 | named in `runs/release_1.1_signoff.rst` | tile area and power recovery | see the record | see the record |
+
+Release 1.0's records are `runs/closure_signoff.rst` and `runs/release_1.0_signoff.txt`, and release
+1.1's `runs/release_1.1_signoff.rst`. Before and after, from the two releases' sign-off runs:
+
+| Figure | 1.0 | 1.1 |
 |---|---|---|
-| `gvd_tile` | SIGNOFF PASS, 26 passed | SIGNOFF PASS, 28 passed (lock and record compared) |
-| `gvd_top` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed (lock, record, views of record compared) |
+| Tile cells, synthesized | 63,784 | 50,954 |
+| Tile cell area, in sign-off | 9,382.5 um2 | 7,915.1 um2 |
+| Tile die, utilization | 14,345 um2, 66.5% | 12,135 um2, 66.5% |
+| Top die, utilization | 133,355 um2, 62.3% | 114,239 um2, 62.4% |
+| Tile setup / hold | +23.9 / +15.4 ps | +37.9 / +15.5 ps |
+| Top setup / hold | +84.4 / +9.5 ps | +75.5 ps / +9.2 ps |
+| ACS loop, flat | +30.3 ps | +51.9 ps |
+| Insertion, skew across | 577.8, 38.3 ps | 537.9 ps, 39.1 ps |
+| IR drop, tile / top | 0.36% / 1.89% (est.) | 0.38% VDD, 0.36% VSS / 1.97% VDD, 1.84% VSS (est.) |
+| Power, tile / top | 46.41 / 437.2 mW (est.) | 39.71 / 383.3 mW (est.) |
 
-Every figure in the table above was compared with those runs and equals them. The views delivered
-are those of `make handoff`: the top's GDS with the tiles merged, LEF of both levels, SS, TT and FF
-Liberty of both levels, both netlists, SPEF of each corner (ASAP7 has one set of extraction rules, so
-the three are one extraction), and the SDC of both modes. The top's LEF and its SS and FF Liberty are
-committed under `views/` as the views of record. `doc/integration.rst` gives the notes for chip
-integration. Later commits change only CI, the own checks' scripts, documents and pictures.
+To build a release, clone the repository under a folder that also holds the specification's lock as
+`../shared`, check out the release's commit, and run `make` (everything) or `make signoff` (everything,
+then the sign-off command on both levels and the own checks). Release 1.0 stays buildable from its
+commit. The views delivered are those of `make handoff`: the top's GDS with the tiles merged, LEF of
+both levels, SS, TT and FF Liberty of both levels, both netlists, SPEF of each corner (ASAP7 has one set
+of extraction rules, so the three are one extraction), and the SDC of both modes. The top's LEF and its
+SS and FF Liberty are committed under `views/` as the views of record, and `doc/integration.rst` gives
+the notes for chip integration.
+
+What release 1.1 closed: the cells and power of the tile, the outlines derived again (tile at 66%, top
+at 62% and 1.3:1), the trace of the clock insertion, skew and ACS-loop changes (run record), and the
+stale comment on the bump array. What stays open is listed under Open items.
 
 ## Layout of the repository
 
@@ -71,14 +95,15 @@ integration. Later commits change only CI, the own checks' scripts, documents an
 |---|---|
 | `rtl/` | SystemVerilog: `tile/`, `top/`, and `common/` wrappers for SRAM, clock gate and synchronizers |
 | `model/` | bit-exact Python reference model and its tests |
-| `tb/`, `tests/` | self-checking benches of both levels, cases written by `tests/gen_cases.py` from the model |
+| `tb/`, `tests/` | self-checking benches of both levels (locked by the specification), cases written by `tests/gen_cases.py` from the model, the design review's benches and the proofs |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | the implementation flow: Tcl stages and Python floorplan, pin and scan scripts, settings by stage |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools, with their versions |
-| `scripts/` | the project's own checks: floorplan and scan, SLVT share, flow reports, flat timing, reset and scan simulations |
+| `scripts/` | the project's own checks (floorplan and scan, SLVT share, flow reports, flat timing, reset and scan simulations) and the breakdown of cells and power by unit |
 | `signoff/` | sign-off configurations, the specification's locked limits and the list of open items (`pending`) |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | table and records of the runs that decided something, pictures, sign-off excerpts |
+| `views/` | the top's views of record (LEF, SS and FF Liberty), written by `make views-of-record` |
 
 ## Building and testing
 
@@ -96,23 +121,20 @@ level's last netlist with the RTL, the project's own floorplan, SLVT and flow-re
 check's bad-input case, the proofs (`make proofs`), the design review's benches (`make review-tests`,
 and `make review-bad-inputs`, in which each must fail) and the hand-off GDS check's bad inputs. Three
 steps run side by side on at most 8 cores: the top's sign-off bench, the flow's stages one after
-another, and the other checks one after another. A run from an empty build folder on a clean clone
-of commit `8d21ce7` took 23 minutes (1,389 s, 22 of 22 steps passed) while a sign-off run also
-loaded the machine, within the aim of 30 minutes. The longest step is the top's bench with its
-coverage and mutant checks (1,385 s), most of which goes into building the mutated designs and the
-proofs that the sign-off command tries on each. The flow reaches both levels' final views in 11
-minutes.
+another, and the other checks one after another. CI took CIMIN on a clean clone of the release 1.1 tree with an empty HOME (record `runs/release_1.1_signoff.rst`).
 
 `make` builds every level from synthesis to its final database and views under `build/`, and
 `make handoff` gathers the hand-off views of both levels under `build/handoff` (GDS with the tiles
 merged, LEF, SS, TT and FF Liberty, netlists, SPEF of each corner, SDC of both modes, and a manifest).
-The top's LEF and its SS and FF Liberty are also committed under `views/` as the views of record, and
-the top's sign-off proves them equal to the ones just built. `make signoff` rebuilds everything, runs
+`make views-of-record` copies the top's LEF and its SS and FF Liberty into `views/`, and the top's
+sign-off proves them equal to the ones just built. `make top-bumps` writes the bump feed points of the
+present outline into the top's sign-off configuration. `make signoff` rebuilds everything, runs
 `make handoff`, the sign-off command on the tile, then on the top, then the own checks
 (`make own-checks`: floorplan, utilization and spare cells, SLVT share, flow reports, flat timing with
 the ACS loops and the clock insertion and skew, the four-state reset simulations and the scan shift
 simulations on both levels' netlists, and the proofs). `make signoff SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`.
+`runs/signoff.csv`. `make tile-breakdown` synthesizes the tile with every module kept, and
+`scripts/breakdown.py` gives cells, area, registers and power by unit from a flat netlist.
 
 Tools needed: the four flow tools named in `tools/README.rst`, OpenROAD and KLayout for pictures and
 the GDS merge, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Python 3 with the packages
@@ -123,21 +145,30 @@ Only its SIGNOFF PASS counts as signed off.
 
 Nothing is listed open in `signoff/pending`. These weaknesses are known and written down:
 
-- The top's mutant check catches 27 of 30 and 19 of 20. Its four survivors change no output of the top,
-  which `make proofs` shows by k-induction (a prefix node of the compare adder that the sign never
-  uses, the partial sum's gate held open or its loaded flag held set, and the register port's status
-  loaded between responses, which the agent never reads then). The register port mutant does show at
-  the tile's own pins, and the tile bench's regmap run catches it there (a scratch run on a
-  hand-mutated copy, not a sign-off draw). The tile's survivor 107 is proved unobservable by
-  `make proof-lms-reset`.
-- Sign-off's deck ran on 36 of the tile's 150 windows and 278 of the top's 1,386 (its own sampling),
-  and 264,555 markers of the top lie in rules that stock blocks break too, which it does not judge.
-- The review of the design as built covered the RTL and the documents. The layout side of the
-  one-column floorplan (review row R2) is judged by the top's sign-off, not by a review.
+- The power goal of 40.0 mW a tile is met by 0.29 mW. The look-ahead (18.3 mW) and the register
+  exchange (7.3 mW) switch at every advance by what they compute, and no further change of the RTL or
+  the flow was found that lowers them at the same function (run record `runs/gvd_tile_recovery.rst`).
+- The locked tile bench compares outputs only while they are valid and does not see a coefficient
+  that adapts the wrong way while the decisions stay right. On copies of the RTL with a fault of the
+  kind that the two reviews of release 1.1 named (rows L1, L3 to L7 of `doc/design_review.rst`) it
+  passes all nine runs, and the design review's benches, which CI runs, fail on each. The sign-off's
+  mutant draw at the tile catches 30 of 30.
+- The top's mutant check catches 28 of 30 and 19 of 20. Its three survivors change no output of the
+  top, which `make proofs` shows (a prefix node of the compare adder that the sign never uses, the
+  partial sum's loaded flag held set, and the register port's status loaded between responses). The
+  zero-copy part of the partial-sum proof runs by PDR, since k-induction did not finish.
+- Global routing of the top leaves 254 gcell edges over capacity by up to 8 tracks at the west end of
+  the channel between the tile rows, where the spare groups are held; the router finishes with no
+  violation.
+- The ACS loop's slack rose from +30.3 to +51.9 ps. The trace puts it down to the mapping and
+  placement of the loop's path; no run without synthesis for area or without the tile's setup margin
+  shows which of the two did it.
+- Sign-off's deck ran on 36 of the tile's 126 windows and 234 of the top's 1,170 (its own sampling),
+  and 229,344 markers of the top lie in rules that stock blocks break too, which it does not judge.
 - Paths into and out of the SRAMs, the top's power and its IR drop rest on the SRAM's typical-only
   model and on 2 mW assumed for each SRAM, so they are estimates.
 
-Sizes differ from the first plan: a tile is 63,784 cells at one FEXT tap (the plan's 37,000 left out
-the look-ahead of the lag-2 symbol) and the top has 20,697 cells of its own. The specification
-(`doc/plan.rst`) gives the measured figures, and the design review (`doc/design_review.rst`) says
-which test or run covers each finding.
+Sizes differ from the first plan: a tile is 50,954 cells at one FEXT tap (the plan's 37,000 left out
+the look-ahead of the lag-2 symbol; release 1.0 had 63,784) and the top has 20,773 cells of its own.
+The specification (`doc/plan.rst`) gives the measured figures, and the design review
+(`doc/design_review.rst`) says which test or run covers each finding.
