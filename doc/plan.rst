@@ -1581,11 +1581,12 @@ bit 0 and gives it index 0. No decision produces such a code.
   sides, macro orientations, chain count and routing layers).
 * Proofs for mutants that no bench can catch, because they change no
   output: a mutant that survives the benches gets a better test or a
-  proof (``make proofs``). The LMS sample line's lost reset, a prefix node
-  of the compare adder that the sign bit never uses, the partial sum's
-  gate held open or its loaded flag held set, and the register port's
-  status loaded between responses are each proved unobservable at the
-  top's outputs by k-induction, and each proof has a bad input that fails.
+  proof (``make proofs``). A prefix node of the compare adder that the
+  sign bit never uses, the partial sum's gate held open or its loaded flag
+  held set, and the register port's status loaded between responses are
+  each proved unobservable at the top's outputs, and the LMS sample rows,
+  which have no reset since release 1.1, are proved to give the same
+  history as rows that reset. Each proof has a bad input that fails.
   The top workload's port 0 carries one sample placed so that a decision
   rests on a long carry in an estimate adder, which a search in the model
   found.

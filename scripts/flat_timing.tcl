@@ -79,14 +79,14 @@ proc loop_slack {scope} {
             }
         }
     }
+    if {![llength $registers]} {
+        error "no register of the ACS loop found in [expr {$scope eq "" ? "the design" : $scope}]"
+    }
     # A pattern that finds nothing would leave part of the loop untimed.
     foreach pattern $::env(FLAT_LOOP_REGISTERS) {
         if {![dict exists $matched $pattern]} {
             error "the loop pattern $pattern finds no register in [expr {$scope eq "" ? "the design" : $scope}]"
         }
-    }
-    if {![llength $registers]} {
-        error "no register of the ACS loop found in [expr {$scope eq "" ? "the design" : $scope}]"
     }
     set ends [find_timing_paths -from $registers -path_delay max -scenes slow -group_path_count 1]
     if {![llength $ends]} {

@@ -198,6 +198,9 @@ def tile_cases():
         "SCAN CHECK FAIL")
     yield ("flat timing: no loop register", lambda: make_target(
         "flat-timing-tile", LOOP_REGISTERS="u_acs.no_such_register*"), 2, "no register of the ACS loop found")
+    yield ("flat timing: loop pattern that finds nothing", lambda: make_target(
+        "flat-timing-tile", LOOP_REGISTERS="u_acs.metric* u_acs.no_such_register*"), 2,
+        "the loop pattern u_acs.no_such_register* finds no register")
     yield ("flat timing: tile without loop figures", lambda: flat_judge("gvd_top", edited_flat(
         "no_loops", lambda f: f.update(design="gvd_top"))), 2, "no ACS loop figure for u_tile0")
     yield ("flat timing: skew within a tile", lambda: flat_judge("gvd_tile", edited_flat(

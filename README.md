@@ -53,7 +53,7 @@ the value nearest the planned tile size (`runs/gvd_tile_synth.rst`).
 ## Releases
 
 A release is named by its commit: the checkout holds no tags. Each builds from its own commit with
-`make` in a fresh clone standing beside the lock, and `make signoff` then signs it off.
+`make` in a fresh clone, and `make signoff` then signs it off.
 
 | Release | Commit | What changed | `make signoff` (fresh clone) | `signoff run --release` |
 |---|---|---|---|---|
@@ -76,8 +76,7 @@ Release 1.0's records are `runs/closure_signoff.rst` and `runs/release_1.0_signo
 | IR drop, tile / top | 0.36% / 1.89% (est.) | 0.38% VDD, 0.36% VSS / 1.97% VDD, 1.84% VSS (est.) |
 | Power, tile / top | 46.41 / 437.2 mW (est.) | 39.71 / 383.3 mW (est.) |
 
-To build a release, clone the repository under a folder that also holds the specification's lock as
-`../shared`, check out the release's commit, and run `make` (everything) or `make signoff` (everything,
+To build a release, clone the repository, check out the release's commit, and run `make` (everything) or `make signoff` (everything,
 then the sign-off command on both levels and the own checks). Release 1.0 stays buildable from its
 commit. The views delivered are those of `make handoff`: the top's GDS with the tiles merged, LEF of
 both levels, SS, TT and FF Liberty of both levels, both netlists, SPEF of each corner (ASAP7 has one set
