@@ -10,9 +10,9 @@ samples enter on its west edge. The ports, registers and protocols are
 specified in the Guangxi-VD interface document, and the derivations of the
 sizes and margins below are in the Guangxi-VD plan.
 
-Release 1.1 is a later commit of this repository, which the README names.
-Its tiles are smaller than those of release 1.0, with the same function and
-port behaviour, and it is built and signed off the same way. Release 1.0
+Release 1.1 is commit 4973ee1. Its tiles are smaller than those of release
+1.0, with the same function and port behaviour, and a fresh clone of it
+signs off at both levels (SIGNOFF PASS, the README's section Releases). Release 1.0
 stays buildable from commit 3df968d. Unless a figure names another source,
 it comes from the ``make signoff`` run of release 1.1 or from the hand-off
 views of the same build (``make handoff``). Figures that rest on the SRAM's

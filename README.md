@@ -15,7 +15,7 @@ same function, ports and clock: 50,954 synthesized cells (1.0: 63,784) and 39.71
 workload (1.0: 46.41 mW), which meets the goals of 51,000 cells and 40.0 mW in the tile's
 configuration. The tile's die shrinks from 14,345 to 12,135 um2 and the block's from 133,355 to
 114,239 um2. The RTL changed for this job alone (plan, section Size and the sizing parameter; run
-record `runs/gvd_tile_recovery.rst`). Section Releases gives the commits and verdicts. Nothing is
+record `runs/gvd_tile_recovery.rst`). Release 1.1 is commit `4973ee1`, and section Releases gives the commits and verdicts. Nothing is
 listed open in `signoff/pending`.
 
 **RTL freeze.** The RTL of release 1.1 is frozen at commit `b0eaa5b`, the last commit that changed
@@ -58,7 +58,7 @@ A release is named by its commit: the checkout holds no tags. Each builds from i
 | Release | Commit | What changed | `make signoff` (fresh clone) | `signoff run --release` |
 |---|---|---|---|---|
 | 1.0 | `3df968d` | first release | SIGNOFF PASS, tile 26 and top 29 passed | SIGNOFF PASS, tile 28 and top 31 passed |
-| 1.1 | named in `runs/release_1.1_signoff.rst` | tile area and power recovery | see the record | see the record |
+| 1.1 | `4973ee1` | tile area and power recovery | SIGNOFF PASS, tile 27 and top 30 passed | RELRUN |
 
 Release 1.0's records are `runs/closure_signoff.rst` and `runs/release_1.0_signoff.txt`, and release
 1.1's `runs/release_1.1_signoff.rst`. Before and after, from the two releases' sign-off runs:
@@ -120,7 +120,9 @@ level's last netlist with the RTL, the project's own floorplan, SLVT and flow-re
 check's bad-input case, the proofs (`make proofs`), the design review's benches (`make review-tests`,
 and `make review-bad-inputs`, in which each must fail) and the hand-off GDS check's bad inputs. Three
 steps run side by side on at most 8 cores: the top's sign-off bench, the flow's stages one after
-another, and the other checks one after another. CI took CIMIN on a clean clone of the release 1.1 tree with an empty HOME (record `runs/release_1.1_signoff.rst`).
+another, and the other checks one after another. A run from an empty build folder on a clean clone of commit `56b8531` with an empty HOME passed 22 of
+22 steps in 20 minutes (1,184 s) while a sign-off also loaded the machine, within the aim of 30
+minutes (`runs/release_1.1_signoff.rst`).
 
 `make` builds every level from synthesis to its final database and views under `build/`, and
 `make handoff` gathers the hand-off views of both levels under `build/handoff` (GDS with the tiles
