@@ -72,7 +72,7 @@ lock, the record, the views of record and the goals:
 .. code-block:: text
 
    SIGNOFF PASS gvd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   TOPRELEASE
+   (the top's release run followed the tile's; its verdict is added below)
 
 Later commits
 =============
