@@ -58,7 +58,7 @@ A release is named by its commit: the checkout holds no tags. Each builds from i
 | Release | Commit | What changed | `make signoff` (fresh clone) | `signoff run --release` |
 |---|---|---|---|---|
 | 1.0 | `3df968d` | first release | SIGNOFF PASS, tile 26 and top 29 passed | SIGNOFF PASS, tile 28 and top 31 passed |
-| 1.1 | `4973ee1` | tile area and power recovery | SIGNOFF PASS, tile 27 and top 30 passed | tile SIGNOFF PASS, 28 passed; top: see `runs/release_1.1_signoff.rst` |
+| 1.1 | `4973ee1` | tile area and power recovery | SIGNOFF PASS, tile 27 and top 30 passed | SIGNOFF PASS, tile 28 and top 31 passed (lock, record, views of record and goals compared) |
 
 Release 1.0's records are `runs/closure_signoff.rst` and `runs/release_1.0_signoff.txt`, and release
 1.1's `runs/release_1.1_signoff.rst`. Before and after, from the two releases' sign-off runs:
