@@ -1,5 +1,7 @@
 # EQUIVALENCE OF A LEVEL'S LAST NETLIST WITH ITS RTL
 # $(eval $(call level_equiv,PREFIX,DESIGN,NETLIST,CLOCKS,BLACKBOXES,MACRO_LIBS)) defines PREFIX-equiv.
+# netlist_equiv takes three more: the RTL files, the synthesis hints and the folder's name under
+# build/checks/equiv.
 # The reference is the RTL of $(DESIGN)_RTL with $(DESIGN)_PARAMS; hardened blocks stay black boxes on
 # both sides and SRAMs are compared at their pins. Scan is held off (scan_en at 0) and scan_out is taken
 # off both sides, since the RTL ties it low.
@@ -8,18 +10,18 @@
 
 EQUIV_WALL_S ?= 3600
 
-define level_equiv
+define netlist_equiv
 .PHONY: $(1)-equiv
 $(1)-equiv: $(3)
-	rm -rf build/checks/equiv/$(2)
-	mkdir -p build/checks/equiv/$(2)/in
+	rm -rf build/checks/equiv/$(9)
+	mkdir -p build/checks/equiv/$(9)/in
 	$$(EQUIV_REF) --top $(2) $$(foreach lib,$$(SLOW_LIBS) $(6),--lib $$(lib)) \
 	    $$(foreach box,$(5),--blackbox $$(box)) $$(foreach param,$$($(2)_PARAMS),-G $$(param)) \
-	    --remove-port scan_out --findings build/checks/equiv/$(2)/in/findings.txt \
-	    -o build/checks/equiv/$(2)/in/ref.v $$($(2)_RTL) > build/checks/equiv/$(2)/ref.log 2>&1 \
-	    || (tail -20 build/checks/equiv/$(2)/ref.log; exit 1)
-	python3 scripts/drop_ports.py $(3) $(2) build/checks/equiv/$(2)/in/net.v --port scan_out
-	cp -r build/$(2)/synth/stages build/checks/equiv/$(2)/in/stages
+	    --remove-port scan_out --findings build/checks/equiv/$(9)/in/findings.txt \
+	    -o build/checks/equiv/$(9)/in/ref.v $(7) > build/checks/equiv/$(9)/ref.log 2>&1 \
+	    || (tail -20 build/checks/equiv/$(9)/ref.log; exit 1)
+	python3 scripts/drop_ports.py $(3) $(2) build/checks/equiv/$(9)/in/net.v --port scan_out
+	cp -r $(8) build/checks/equiv/$(9)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -36,11 +38,17 @@ $(1)-equiv: $(3)
 	  echo "threads: $$(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $$(EQUIV_WALL_S)"; \
 	  echo "report_json: report.json"; \
-	} > build/checks/equiv/$(2)/job.yaml
-	cd $$$$(realpath build/checks/equiv/$(2)) && $$(EQUIV) --config job.yaml > equiv.log 2>&1 \
+	} > build/checks/equiv/$(9)/job.yaml
+	cd $$$$(realpath build/checks/equiv/$(9)) && $$(EQUIV) --config job.yaml > equiv.log 2>&1 \
 	    || (tail -20 equiv.log; exit 1)
-	@tail -1 build/checks/equiv/$(2)/equiv.log
+	@tail -1 build/checks/equiv/$(9)/equiv.log
 endef
+
+# A level's own: its RTL, its synthesis hints and its own folder.
+define level_equiv
+$$(eval $$(call netlist_equiv,$(1),$(2),$(3),$(4),$(5),$(6),$$($(2)_RTL),build/$(2)/synth/stages,$(2)))
+endef
+
 
 comma := ,
 space := $(empty) $(empty)
