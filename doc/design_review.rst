@@ -524,3 +524,128 @@ L8, again all in the plan's wording.
 The locked tile bench misses the faults of L1, L3 to L7 on the copies
 above, and the review benches catch each. The rows are listed with the
 mutant results in the README, section Verification.
+
+Release 1.2
+-----------
+
+The clipped flag of release 1.2 and its metal-only ECO (Guangxi-VD plan,
+section Release 1.2; interface, section The clipped flag) were reviewed
+before the ECO script was fixed, on the specification, the changed
+interface and the ECO plan, by working reads that meet a saturation,
+resets of either domain, the fill, gaps, scan shift through the new flops
+and their clock and hold. The review found four faults, all in the
+documents' wording; the RTL gave the outcome that each row now states.
+Each row's bench is in ``eco/review`` and runs under ``make
+eco-review-tests`` (each must pass) and ``make eco-review-bad-inputs``
+(each must fail with ``+bad``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 36
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A STATUS read that meets a saturation. Let *e* be the LMS edge
+       of a single saturation, with the flag clear before it. A read
+       whose access cycle begins at *e* returns 0x0001 and the next read
+       0x0003. A read whose access cycle begins at *e* + 1 returns 0x0003
+       and clears the flag, so a read three edges later returns 0x0001.
+       The Guangxi-VD interface, section The clipped flag, gives the
+       outcome at *e* only by inference ("1 from edge *e* + 1 on" beside
+       "clears it at the edge that ends that cycle", which for that read
+       is *e* + 1). Its second bullet says that every read from *e* + 1
+       "or later" returns 1, which the clear on a read contradicts. An
+       implementation that sets the flag at *e* itself returns 1 at *e*
+       and 0 at *e* + 1, and meets the same words. The section also says
+       that "the specification allows up to four cycles", and the plan
+       "within the specification's four cycles", but the specification
+       gives no latency for the flag. A checker built to accept four
+       cycles would pass a flag set at *e* + 3
+     - medium
+     - None to the RTL. The interface now gives the outcome of each
+       read: one whose access cycle begins at *e* or earlier returns the
+       flag as it was before the saturation, and the next read returns 1.
+       From *e* + 1 every read returns 1 until a read or a core reset
+       clears the flag. The four-cycle sentence is gone from both documents
+     - ``clipped_read_meets_event`` of ``make eco-review-tests``, passed
+       on the patched RTL: reads at access cycles *e* - 1, *e*, *e* + 1
+       and *e* + 2 gave 0x0001 then 0x0003, 0x0001 then 0x0003, 0x0003
+       then 0x0001 and 0x0003 then 0x0001. With ``+bad`` it fails
+   * - E2
+     - A fabric reset that interrupts a STATUS read. Port 0's flag is set
+       and samples stop, so no LMS edge can set it again. A STATUS read
+       of port 0 moves on ``cfg_in``, the agent passes it to the tile,
+       and ``rst_fabric_n`` falls in the cycle in which the tile takes it.
+       The tile executes the read and clears the flag, the handler is
+       reset before the acknowledgement reaches it, and no response is
+       given. After the reset the next STATUS read returns 0x0001, so the
+       saturation has been reported by no response. The plan, section
+       Release 1.2, says that no saturation is lost, and the interface,
+       section Fabric reset alone, speaks only of interrupted writes
+     - low
+     - None to the RTL. Clearing the flag only on a delivered response
+       needs an acknowledgement from the fabric domain, which a
+       metal-only change cannot add. The interface, section Fabric reset
+       alone, now says that a STATUS read that the reset interrupts may
+       have cleared the clipped flag without reporting it, and the plan's
+       claim holds only for reads that are answered
+     - ``clipped_fabric_reset``, passed on the patched RTL: the read
+       reached the tile, no response came, and the next read answered
+       0x00010001. With ``+bad`` it fails
+   * - E3
+     - The shift mode after the ECO. The flag's six flops are stitched
+       into tile chain 5 between ``u_registers.request_addr[2]`` and
+       ``u_output.output_valid``. A one shifted into ``scan_in[5]`` after
+       a flush leaves ``scan_out[5]`` after 497 edges, against 491 in
+       release 1.1, and the other seven chains are unchanged. The
+       interface, section The clipped flag, says that nothing else
+       changes at any port in any cycle, which is false in the shift
+       mode at the tile's ``scan_out[5]`` and the top's
+       ``scan_out[8t+5]``. The plan, section Release 1.2, says that the
+       chain grows by two. The scan shift checks (``make
+       scan-check-tile`` and ``scan-check-top``) take their chain lengths
+       from release 1.1's tile DEF, and on the ECO tile's netlist with
+       those lengths the tile's check fails with 61 wrong and 6 unknown
+       bits of 1,024
+     - medium
+     - The interface limits the sentence to the functional mode and
+       states that chain 5 of each tile is six flops longer in the shift
+       mode. The plan's scan bullet follows the ECO, and the scan shift
+       checks of the ECO tile and of the top that holds it read their
+       lengths from the ECO's DEF (``make own-checks-eco``). With those lengths the ECO netlist
+       passes the tile's check (8 chains of up to 497 flops), so the six
+       inverting stages shift correctly
+     - ``clipped_scan_length`` on the ECO tile's routed netlist, passed:
+       chain 5 has 497 flops and the others release 1.1's lengths. With
+       ``+bad`` (release 1.1's length for chain 5) it fails, and on
+       release 1.1's netlist chain 5 has 491
+   * - E4
+     - The plan, section Release 1.2, still describes one event flop fed
+       by the OR of the four saturation tests (``clipping``,
+       ``clip_event``), two spare flops on one leaf, 16 gates and "four
+       gates and about 30 µm of wire after a test". On that structure
+       the ECO run's path report gave -37.6 ps of setup at the slow
+       corner into the event flop (from ``u_lms.history[13]`` through the
+       sum S, a saturation test and four spare gates, arrival 1,078.6 ps
+       against 1,041.0 ps required). The patched RTL now registers each
+       pair's test in a flop of its own (``saturated_seen``, four flops
+       without reset) and the LMS edge in another (``lms_edge``), six
+       flops in all, on two clock leaves. The plan's section Resets and
+       mode changes lists the flops without reset, and these are not
+       among them. After a reset edge from an unknown start they read x
+     - medium
+     - None to the RTL. The flag's own flops reset and ``lms_edge`` is 0
+       from the reset on, so an unknown test never reaches ``clipped``.
+       The plan's Function, Logic, Clock, Scan and Timing bullets now
+       follow the RTL and the ECO, and its section Reset and the first
+       symbols lists the saturation flops
+     - ``clipped_unreset``, passed on the patched RTL: after one reset
+       edge from an unknown start the four flops read x while
+       ``lms_edge`` and ``clipped`` are 0, the first STATUS read answers
+       0x0000 and the flag stays known through the fill. With ``+bad`` it
+       fails. The ECO run on six flops gave +29.6 ps of setup and +13.2
+       ps of hold (release 1.1: +30.3 and +15.9 ps)

@@ -397,8 +397,9 @@ The tile's register port has an 8-bit address and 16-bit data.
      - STATUS
      - ro
      - 0x0000
-     - Bit 0 (filled) is 1 from the first valid output after reset. A
-       write is an address error
+     - Bit 0 (filled) is 1 from the first valid output after reset. Bit
+       1 (clipped) latches a saturated LMS estimate and clears on a read.
+       Bits [15:2] read 0. A write is an address error
    * - 0x10 + *p*
      - ISI\ *p*
      - rw
@@ -422,6 +423,38 @@ The data of a successful write response equals the written value, since
 every accepted write stores all its bits. STATUS reads 1 in every access
 cycle from the one in which the first ``dec_valid`` pulse after reset is
 high.
+
+The clipped flag
+----------------
+
+STATUS bit 1 helps bring up the adaptation. It was added in release 1.2 by
+a metal-only ECO on release 1.1's tile (Guangxi-VD plan, section Release
+1.2). An LMS edge is a rising ``clk_core`` edge at which the LMS registers
+its error signs. That is an edge with ``rst_core_n`` high that comes one
+edge after a sample was taken (the pipeline's advance) and ends a cycle in
+which STATUS bit 0 is 1. The
+LMS estimate of pair *k* saturates when its sum S lies outside -2,048 to
+2,047 (Guangxi-VD plan, section LMS adaptation), whether adaptation is
+enabled or not.
+
+* A saturation of any pair's estimate in the cycle that an LMS edge ends
+  is registered at that edge. Call the edge *e*.
+* The flag is set at edge *e* + 1. A read whose access cycle begins at
+  *e* or earlier returns the flag as it was before the saturation, and
+  the next read returns 1. From *e* + 1 every read returns 1 until a
+  read or a core reset clears the flag.
+* A read returns the flag as held in its access cycle and clears it at
+  the edge that ends that cycle. A saturation registered at that edge or
+  later sets it again one edge later, so the next read returns 1.
+* A core reset clears it, and with no saturation registered since the
+  reset it reads 0.
+
+With bit 1 of a STATUS read ignored, every output in the functional mode
+equals that of release 1.1 in every cycle. In the shift mode the flag's
+six flops lie in scan chain 5 of each tile, which is six flops longer than
+in release 1.1 (497 flops), so ``scan_out[5]`` of the tile and
+``scan_out[8t+5]`` of the top come six shift cycles later. At the top a
+read of port *p*'s address 0x001 returns the tile's STATUS with the flag.
 
 Tile register port timing
 -------------------------
@@ -549,7 +582,8 @@ Fabric reset alone
   ``cfg_in_ready`` rises. It is then answered normally.
 * Outstanding requests and responses are discarded without an answer. A
   write that the reset interrupts may or may not have taken effect, so the
-  register may hold either value.
+  register may hold either value. A STATUS read that the reset interrupts
+  may have cleared the clipped flag without reporting it.
 * ``dat_valid`` is cleared and stays low until a word decoded after the
   reset is ready. Both FIFO pointers are held at 0. The write side restarts
   at byte 0 with the first decoded byte after it leaves reset. Which byte

@@ -509,7 +509,9 @@ Reset and the first symbols
 At reset every tile register is 0 (survivor entries, metrics, candidates,
 P and the coefficients), except the LMS step, which is 1, the odd
 survivor entries, stored complemented, and the LMS sample rows, which have
-no reset (section LMS adaptation). Because stage A
+no reset (section LMS adaptation). Since release 1.2 the four
+``saturated_seen`` flops of the clipped flag have no reset either (section
+Release 1.2). Because stage A
 runs two advances behind the input register, the ACS takes two steps
 before symbol 0 reaches it, and the reference model keeps both.
 
@@ -1526,6 +1528,86 @@ project's configurations follow these outlines: 12,136 µm² for the tile
 (88.128 x 137.700 µm) and 114,240 µm² for the top (385.344 x 296.460 µm),
 against the limits of 14,444 and 133,700 µm², which release 1.0 met with
 14,345 and 133,355 µm².
+
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS bit 1, the clipped flag, for bring-up of the
+adaptation (Guangxi-VD interface, section The clipped flag). Release
+1.1's layout is frozen, so the change is made as a late change on a block
+whose base layers are fixed: a script on release 1.1's routed and filled
+tile takes spare cells and changes only wires and vias. The RTL, bench,
+model and case changes are patches in ``eco/``, which make applies to a
+copy of the frozen sources under ``build/eco/src``. Release 1.1's own
+sources, flow and constraints stay as they are, so make still builds its
+databases first.
+
+Function
+~~~~~~~~
+
+* The LMS gives ``saturated``, each pair's saturation test, which it
+  already forms for the error signs.
+* The register port registers the four tests in ``saturated_seen`` at
+  every edge, and in ``lms_edge`` whether that edge was an LMS edge (the
+  advance with the fill done, out of reset).
+* ``clipped`` is set at the next edge when ``lms_edge`` and any of
+  ``saturated_seen`` are 1, and cleared by a read of STATUS in its access
+  cycle. A saturation taken at the read's last edge sets it again, so no
+  saturation is lost to a read that is answered. A fabric reset can
+  discard the answer of a read that has cleared the flag (design review,
+  row E2).
+* STATUS bit 1 reads ``clipped``.
+
+The flag is one edge behind the LMS edge that registered the saturation,
+so a read whose access cycle begins at that edge returns the flag as it
+was before, and the next read returns 1. The four ``saturated_seen``
+flops have no reset. They read unknown only until the first edge after
+the reset, and ``lms_edge`` is 0 from the reset on, so they never reach
+``clipped`` unknown.
+
+ECO plan
+~~~~~~~~
+
+* Taps. Both netlists (release 1.1's routed tile and the synthesized
+  patched RTL) are simulated on the same 4,096 random register states,
+  half of them with coefficients near full scale so that the estimates
+  saturate often. A net of the routed tile is a tap where it equals the
+  reference in every state. Each pair's saturation test, the address
+  decode of 0x01 and the core reset exist as nets; the advance, the fill
+  and the request registers are taken from their flops' QN. The taps are
+  proved with the rest of the netlist by the equivalence checks.
+* Logic. The flag maps onto 15 spare gates (6 NOR2, 3 NAND2, 3 INV and
+  3 AO22, used as AND2 and as AND-OR) and 6 spare SDFH flops. Each gate is
+  the nearest free spare of its kind to the mean of its inputs' drivers,
+  taken in order of urgency: the read data bit's gate first, since the
+  old data's path into it is the latest of the register port.
+* Read data. Bit 1 of the read data flop takes the old data ORed with
+  the flag on a read of STATUS, in which the old data is 0.
+* Clock. Each flop takes the leaf of ``clk_core`` that clocks the
+  nearest register port flop. The register port has no clock gate, so
+  the flops are on the branch of the tree that clocks its registers.
+* Scan. The six flops go into one chain, between the register port flop
+  nearest to ``clipped`` that drives a scan input and the flop after it,
+  with the scan enable of their nearest register port flop. Chain 5
+  grows from 491 to 497 flops.
+* Routing. The touched nets lose their wires and are routed again after
+  an incremental global route: about 45 nets (21 new, the taps, the
+  reset, clock and scan-enable leaves, the scan link, the old read data
+  and the tie nets of the groups used). We allow the router to move up
+  to four neighbours for each, so the ECO configuration's goal on nets
+  rerouted is at most 250.
+* Timing. A saturation test comes at about 970 ps of the 1,085 ps
+  window at the slow corner, behind the LMS sum, so each test ends at a
+  flop beside it. The first attempt ORed the four tests into one flop
+  through four spare gates and missed setup by 37.6 ps (run record
+  Release 1.2 ECO).
+* Fallback. If three metal-only attempts miss (spares out of reach,
+  timing or routing), the best is recorded, the miss is listed open, and
+  an all-layer ECO places new cells with the start cells locked.
+
+The top keeps its database, since the tile keeps its pins and LEF. The
+ECO tile's GDS and timing views go into the top's timing, hand-off views
+and GDS merge.
 
 Verification plan
 =================
