@@ -21,6 +21,9 @@ $(ECO_SRC)/done: build/eco/stamps/src
 	mv $(ECO_SRC).new $(ECO_SRC)
 	touch $@
 
+# make builds release 1.1's levels first, since the ECO starts from its routed tile.
+ALL_LEVELS += tile-eco-final top-eco-gds
+
 # SYNTHESIS OF THE PATCHED TILE
 # The same script and settings as the tile's own synthesis. Its netlist is what the ECO netlist is
 # proved equal to.

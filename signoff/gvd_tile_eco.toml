@@ -43,7 +43,35 @@ gds = "build/eco/gvd_tile/final.gds"
 [frozen]
 start = "build/gvd_tile/final.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a metal-only ECO on release 1.1's tile"
+# Taken: the spare gates and flops that the ECO wires in (their inputs leave the tie nets, and the flops
+# join a clock leaf and chain 5), the read data flop of bit 1, whose data now comes through a spare
+# AO22, and the flop after the new flops in chain 5, whose scan input now comes from them.
+except = [
+    "spare_core_1_sdfhx1_1",
+    "spare_core_2_ao22x1_0",
+    "spare_core_2_invx2_0",
+    "spare_core_2_nand2x1_1",
+    "spare_core_2_nor2x1_0",
+    "spare_core_2_nor2x1_1",
+    "spare_core_2_sdfhx1_0",
+    "spare_core_2_sdfhx1_1",
+    "spare_core_3_ao22x1_0",
+    "spare_core_3_invx2_0",
+    "spare_core_3_invx2_1",
+    "spare_core_3_nand2x1_1",
+    "spare_core_3_nor2x1_0",
+    "spare_core_3_nor2x1_1",
+    "spare_core_3_sdfhx1_0",
+    "spare_core_3_sdfhx1_1",
+    "spare_core_4_ao22x1_0",
+    "spare_core_4_nand2x1_0",
+    "spare_core_4_nor2x1_0",
+    "spare_core_4_nor2x1_1",
+    "spare_core_4_sdfhx1_1",
+    "u_registers.cfg_rdata[1]*",
+    "u_output.output_valid*",
+]
+reason = "release 1.2 is a metal-only ECO on release 1.1's tile; the cells under except are the ECO's own"
 
 [[goal]]
 figure = "cells_added"

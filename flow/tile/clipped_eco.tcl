@@ -123,15 +123,17 @@ proc gate {name kind pins extra_points} {
     return $output
 }
 
-# A reset net of the wanted polarity near a point
+# A reset net of the wanted polarity near a point. The first three levels of the reset's tree reach the
+# new flops too early for hold at the fast corner (6.8 ps in the flow), so the nets behind them are taken.
+set reset_depth 4
 proc reset_net {polarity point} {
-    global reset_nets
+    global reset_nets reset_depth
     lassign $point x y
     set best ""
     set best_distance 1e18
     foreach entry $reset_nets {
-        lassign $entry name net_polarity
-        if {$net_polarity ne $polarity} continue
+        lassign $entry name net_polarity depth
+        if {$net_polarity ne $polarity || $depth < $reset_depth} continue
         lassign [net_point [net_of $name]] nx ny
         set distance [expr {abs($nx - $x) + abs($ny - $y)}]
         if {$distance < $best_distance} {
@@ -204,16 +206,9 @@ proc nearest_port_flop {inst} {
     return $best
 }
 
-# The flops' outputs carry the names of the patched RTL's registers, by which the equivalence checks
-# pair them; the cells keep their spare names.
-set register_nets {
-    saturated_0 {u_registers.saturated_seen\[0\]} saturated_1 {u_registers.saturated_seen\[1\]}
-    saturated_2 {u_registers.saturated_seen\[2\]} saturated_3 {u_registers.saturated_seen\[3\]}
-    lms_edge u_registers.lms_edge clipped u_registers.clipped
-}
 set new_flops {}
 proc flop {name point data} {
-    global block gate_record new_flops flop_net register_nets
+    global block gate_record new_flops flop_net
     set flop [take_spare sdfhx1 $point]
     set neighbour [nearest_port_flop $flop]
     set clock [[$neighbour findITerm CLK] getNet]
@@ -226,7 +221,7 @@ proc flop {name point data} {
         [$flop findITerm D] connect $data
         touch $data
     }
-    set output [odb::dbNet_create $block [dict get $register_nets $name]]
+    set output [odb::dbNet_create $block eco_clipped_${name}_qn]
     [$flop findITerm QN] connect $output
     touch $output
     set flop_net($name) $output

@@ -262,11 +262,33 @@ def main():
     print("read data bit 1 equals the old data ORed with the flag on a read of STATUS")
 
     # RESET
-    # Every net that carries the core reset pin or its complement; the ECO takes the nearest.
+    # The nets of the core reset's buffer tree, traced from the pin through buffers and inverters alone,
+    # so that a net that only happens to equal the reset on the random states is never taken.
+    reset_nets = []
+    polarity_of = {"rst_core_n": "true"}
+    depth_of = {"rst_core_n": 0}
+    frontier = ["rst_core_n"]
+    while frontier:
+        net = frontier.pop()
+        for name, master, inputs, output_nets, outputs in routed:
+            if not master.startswith(("BUF", "INV", "HB")) or list(inputs.values()) != [net]:
+                continue
+            for output in output_nets.values():
+                if output in polarity_of:
+                    continue
+                flip = master.startswith("INV")
+                polarity = {"true": "complement", "complement": "true"}[polarity_of[net]] if flip else polarity_of[net]
+                polarity_of[output] = polarity
+                depth_of[output] = depth_of[net] + 1
+                reset_nets.append((output, polarity))
+                frontier.append(output)
     reset = port_values["rst_core_n"]
-    reset_nets = [(net, "true") for net, value in values.items() if value == reset and net != "rst_core_n"] + \
-        [(net, "complement") for net, value in values.items() if value == (~reset & MASK)]
-    print(f"reset: {len(reset_nets)} nets")
+    for net, polarity in reset_nets:
+        expected = reset if polarity == "true" else ~reset & MASK
+        if values[net] != expected:
+            sys.exit(f"reset tree net {net} does not carry the reset")
+    print(f"reset: {len(reset_nets)} nets of the reset tree, "
+          f"{sum(polarity == 'complement' for net, polarity in reset_nets)} complemented")
     if not reset_nets:
         sys.exit("no net of the routed tile carries the core reset")
 
@@ -282,7 +304,7 @@ def main():
         net, polarity = select_candidates[0]
         handle.write(f"set tap(select_status) {{{net} {polarity}}}\n")
         handle.write(f"set tap(rdata_data) {{{routed_data[rdata]} true}}\n")
-        handle.write("set reset_nets {" + " ".join(f"{{{net} {polarity}}}" for net, polarity in reset_nets) + "}\n")
+        handle.write("set reset_nets {" + " ".join(f"{{{net} {polarity} {depth_of[net]}}}" for net, polarity in reset_nets) + "}\n")
     print(f"taps written to {output_path}")
 
 
