@@ -3,44 +3,67 @@
 # routed database. They read the flow's outputs and build nothing.
 
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
-# The top is read with the copy of the tile's LEF that its flow was built with.
-TOP_LEFS = $(CHECK_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TILE_VIEWS)/gvd_tile.lef
 REPORT_THREADS ?= 2
+
+# LAYOUTS AND SOURCES UNDER CHECK
+# Release 1.1's build. An ECO's checks set these on the command line and write under their own CHECKS_DIR.
+CHECKS_DIR ?= build/checks
+CHECK_TILE_RTL ?= $(gvd_tile_RTL)
+CHECK_TOP_RTL ?= $(gvd_top_RTL)
+TILE_PLACED_DEF ?= build/gvd_tile/placed.def
+TILE_FINAL_DEF ?= build/gvd_tile/final.def
+TILE_ROUTED_DB ?= build/gvd_tile/5_3_eco.odb
+TILE_NETLIST ?= build/gvd_tile/final.v
+TILE_BLOCK_NETLIST ?= build/gvd_tile/final/gvd_tile.v
+TILE_SPEF ?= build/gvd_tile/final/gvd_tile.spef
+# The top is read with the copy of the tile's LEF that its flow was built with.
+TILE_LEF ?= $(TILE_VIEWS)/gvd_tile.lef
+TOP_PLACED_DEF ?= build/gvd_top/placed.def
+TOP_FINAL_DEF ?= build/gvd_top/final.def
+TOP_ROUTED_DB ?= build/gvd_top/5_3_eco.odb
+TOP_NETLIST ?= build/gvd_top/final.v
+TOP_SPEF ?= build/gvd_top/final/gvd_top.spef
+TOP_MACRO_SLOW_LIBS ?= $(gvd_top_MACRO_SLOW_LIBS)
+TOP_MACRO_FAST_LIBS ?= $(gvd_top_MACRO_FAST_LIBS)
+# Keys of signoff/pending rows are flow_report_tile$(CHECK_KEY_SUFFIX)_ITEM and likewise for the top.
+CHECK_KEY_SUFFIX ?=
+TOP_LEFS = $(CHECK_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TILE_LEF)
 
 .PHONY: floorplan-check-tile floorplan-check-top slvt-check-tile slvt-check-top
 .PHONY: flow-report-tile flow-report-top
 
 floorplan-check-tile:
-	python3 scripts/floorplan_check.py gvd_tile --def build/gvd_tile/placed.def --final-def build/gvd_tile/final.def \
-	    --settings flow/tile/settings.tcl --design designs/gvd_tile.json --lef $(CHECK_LEFS)
+	python3 scripts/floorplan_check.py gvd_tile --def $(TILE_PLACED_DEF) --final-def $(TILE_FINAL_DEF) \
+	    --settings flow/tile/settings.tcl --rtl $(CHECK_TILE_RTL) --lef $(CHECK_LEFS)
 
 floorplan-check-top:
-	python3 scripts/floorplan_check.py gvd_top --def build/gvd_top/placed.def --final-def build/gvd_top/final.def \
-	    --settings flow/top/settings.tcl --design design.json --lef $(TOP_LEFS) \
-	    --tile-def build/gvd_tile/final.def
+	python3 scripts/floorplan_check.py gvd_top --def $(TOP_PLACED_DEF) --final-def $(TOP_FINAL_DEF) \
+	    --settings flow/top/settings.tcl --rtl $(CHECK_TOP_RTL) --lef $(TOP_LEFS) \
+	    --tile-def $(TILE_FINAL_DEF)
 
 slvt-check-tile:
-	python3 scripts/slvt_check.py gvd_tile --def build/gvd_tile/final.def --lef $(CHECK_LEFS)
+	python3 scripts/slvt_check.py gvd_tile --def $(TILE_FINAL_DEF) --lef $(CHECK_LEFS)
 
 slvt-check-top:
-	python3 scripts/slvt_check.py gvd_top --def build/gvd_top/final.def --lef $(TOP_LEFS)
+	python3 scripts/slvt_check.py gvd_top --def $(TOP_FINAL_DEF) --lef $(TOP_LEFS)
 
 # The routed database is read once for each mode, in sessions of their own.
+FLOW_REPORT_DIR = $(CHECKS_DIR)/flow_report
 define flow_report
 flow-report-$(1):
-	@mkdir -p build/checks/flow_report
+	@mkdir -p $$(FLOW_REPORT_DIR)
 	for mode in func shift; do \
-	    env REPORT_DB=build/$(2)/5_3_eco.odb REPORT_SDC=constraints/$(2).$$$$mode.sdc REPORT_MODE=$$$$mode \
-	        REPORT_JSON=build/checks/flow_report/$(2).$$$$mode.json \
-	        REPORT_SLOW_LIBS="$$(SLOW_LIBS) $$($(2)_MACRO_SLOW_LIBS)" REPORT_FAST_LIBS="$$(FAST_LIBS) $$($(2)_MACRO_FAST_LIBS)" \
-	        $$(PNR) scripts/flow_report.tcl > build/checks/flow_report/$(2).$$$$mode.log 2>&1 \
-	        || { tail -20 build/checks/flow_report/$(2).$$$$mode.log; exit 1; }; \
+	    env REPORT_DB=$$($(3)_ROUTED_DB) REPORT_SDC=constraints/$(2).$$$$mode.sdc REPORT_MODE=$$$$mode \
+	        REPORT_JSON=$$(FLOW_REPORT_DIR)/$(2).$$$$mode.json \
+	        REPORT_SLOW_LIBS="$$(SLOW_LIBS) $(4)" REPORT_FAST_LIBS="$$(FAST_LIBS) $(5)" \
+	        $$(PNR) scripts/flow_report.tcl > $$(FLOW_REPORT_DIR)/$(2).$$$$mode.log 2>&1 \
+	        || { tail -20 $$(FLOW_REPORT_DIR)/$(2).$$$$mode.log; exit 1; }; \
 	done
-	python3 scripts/flow_report_check.py $(2) $(1) build/checks/flow_report/$(2).func.json \
-	    build/checks/flow_report/$(2).shift.json
+	python3 scripts/flow_report_check.py $(2) $(1)$$(CHECK_KEY_SUFFIX) $$(FLOW_REPORT_DIR)/$(2).func.json \
+	    $$(FLOW_REPORT_DIR)/$(2).shift.json
 endef
-$(eval $(call flow_report,tile,gvd_tile))
-$(eval $(call flow_report,top,gvd_top))
+$(eval $(call flow_report,tile,gvd_tile,TILE,,))
+$(eval $(call flow_report,top,gvd_top,TOP,$$(TOP_MACRO_SLOW_LIBS),$$(TOP_MACRO_FAST_LIBS)))
 flow-report-%: PNR_THREADS = $(REPORT_THREADS)
 
 # FLAT TIMING
@@ -52,16 +75,16 @@ LOOP_REGISTERS := u_acs.metric*
 TILE_INSTANCES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 
 .PHONY: flat-timing-tile flat-timing-top
-flat-timing-tile: FLAT_ENV = FLAT_TOP=gvd_tile FLAT_NETLISTS=build/gvd_tile/final.v \
-    FLAT_SPEF=build/gvd_tile/final/gvd_tile.spef FLAT_INSTANCES= FLAT_BLOCK_SPEF= \
+flat-timing-tile: FLAT_ENV = FLAT_TOP=gvd_tile FLAT_NETLISTS=$(TILE_NETLIST) \
+    FLAT_SPEF=$(TILE_SPEF) FLAT_INSTANCES= FLAT_BLOCK_SPEF= \
     FLAT_SDC=constraints/gvd_tile.func.sdc FLAT_LEFS="$(CHECK_LEFS)" \
     FLAT_SLOW_LIBS="$(SLOW_LIBS)" FLAT_FAST_LIBS="$(FAST_LIBS)"
-flat-timing-top: FLAT_ENV = FLAT_TOP=gvd_top FLAT_NETLISTS="build/gvd_tile/final/gvd_tile.v build/gvd_top/final.v" \
-    FLAT_SPEF=build/gvd_top/final/gvd_top.spef FLAT_INSTANCES="$(TILE_INSTANCES)" \
-    FLAT_BLOCK_SPEF=build/gvd_tile/final/gvd_tile.spef FLAT_SDC=constraints/gvd_top.func.sdc \
+flat-timing-top: FLAT_ENV = FLAT_TOP=gvd_top FLAT_NETLISTS="$(TILE_BLOCK_NETLIST) $(TOP_NETLIST)" \
+    FLAT_SPEF=$(TOP_SPEF) FLAT_INSTANCES="$(TILE_INSTANCES)" \
+    FLAT_BLOCK_SPEF=$(TILE_SPEF) FLAT_SDC=constraints/gvd_top.func.sdc \
     FLAT_LEFS="$(CHECK_LEFS) $(SRAM_LEF)" FLAT_SLOW_LIBS="$(SLOW_LIBS) $(SRAM_LIB)" FLAT_FAST_LIBS="$(FAST_LIBS) $(SRAM_LIB)"
 flat-timing-tile flat-timing-top: PNR_THREADS = $(REPORT_THREADS)
-FLAT_DIR ?= build/checks/flat
+FLAT_DIR ?= $(CHECKS_DIR)/flat
 flat-timing-tile flat-timing-top: flat-timing-%:
 	@mkdir -p $(FLAT_DIR)
 	env $(FLAT_ENV) FLAT_LOOP_REGISTERS="$(LOOP_REGISTERS)" FLAT_JSON=$(FLAT_DIR)/gvd_$*.json \
@@ -73,12 +96,11 @@ flat-timing-tile flat-timing-top: flat-timing-%:
 # Four-state reset runs on the RTL and on each level's last netlist, and a shift through every chain of
 # the stitched netlists. The kit's cell models are copied under build/ in every Vt flavour.
 include tools/sim.mk
-SIM_DIR ?= build/checks/sim
+SIM_DIR ?= $(CHECKS_DIR)/sim
 CELL_MODELS := $(SIM_DIR)/asap7_cells.v
 KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
     $(PLATFORM_DIR)/verilog/stdcell/empty.v
 TILE_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv
-TILE_NETLIST ?= build/gvd_tile/final.v
 TOP_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeregfile_64x64.sv
 
 $(CELL_MODELS): scripts/cell_models.py
@@ -91,7 +113,7 @@ reset-check-top: reset-check-top-rtl reset-check-top-netlist
 .PHONY: reset-check-tile-rtl reset-check-tile-netlist reset-check-top-rtl reset-check-top-netlist
 reset-check-tile-rtl:
 	@mkdir -p $(SIM_DIR)
-	printf '%s\n' $(gvd_tile_RTL) $(TILE_MODELS) scripts/sim/reset_check_tile_tb.sv > $(SIM_DIR)/reset_tile_rtl.f
+	printf '%s\n' $(CHECK_TILE_RTL) $(TILE_MODELS) scripts/sim/reset_check_tile_tb.sv > $(SIM_DIR)/reset_tile_rtl.f
 	$(call simulate,$(SIM_DIR)/reset_tile_rtl.f,reset_check_tile_tb) > $(SIM_DIR)/reset_tile_rtl.log 2>&1 \
 	    || { tail -20 $(SIM_DIR)/reset_tile_rtl.log; exit 1; }
 	@grep "RESET CHECK PASS" $(SIM_DIR)/reset_tile_rtl.log
@@ -104,29 +126,29 @@ reset-check-tile-netlist: $(CELL_MODELS)
 
 reset-check-top-rtl:
 	@mkdir -p $(SIM_DIR)
-	printf '%s\n' $(gvd_top_RTL) $(TOP_MODELS) scripts/sim/reset_check_top_tb.sv > $(SIM_DIR)/reset_top_rtl.f
+	printf '%s\n' $(CHECK_TOP_RTL) $(TOP_MODELS) scripts/sim/reset_check_top_tb.sv > $(SIM_DIR)/reset_top_rtl.f
 	$(call simulate,$(SIM_DIR)/reset_top_rtl.f,reset_check_top_tb) > $(SIM_DIR)/reset_top_rtl.log 2>&1 \
 	    || { tail -20 $(SIM_DIR)/reset_top_rtl.log; exit 1; }
 	@grep "RESET CHECK PASS" $(SIM_DIR)/reset_top_rtl.log
 
 reset-check-top-netlist: $(CELL_MODELS)
-	printf '%s\n' $(CELL_MODELS) tb/cells/fakeregfile_64x64.sv build/gvd_tile/final/gvd_tile.v build/gvd_top/final.v \
+	printf '%s\n' $(CELL_MODELS) tb/cells/fakeregfile_64x64.sv $(TILE_BLOCK_NETLIST) $(TOP_NETLIST) \
 	    scripts/sim/reset_check_top_tb.sv > $(SIM_DIR)/reset_top_netlist.f
 	$(call simulate_netlist,$(SIM_DIR)/reset_top_netlist.f,reset_check_top_tb) > $(SIM_DIR)/reset_top_netlist.log 2>&1 \
 	    || { grep -v warning $(SIM_DIR)/reset_top_netlist.log | tail -20; exit 1; }
 	@grep "RESET CHECK PASS" $(SIM_DIR)/reset_top_netlist.log
 
 scan-check-tile: $(CELL_MODELS)
-	python3 scripts/chain_lengths.py gvd_tile $(SIM_DIR)/gvd_tile.lengths --def build/gvd_tile/final.def --lef $(CHECK_LEFS)
+	python3 scripts/chain_lengths.py gvd_tile $(SIM_DIR)/gvd_tile.lengths --def $(TILE_FINAL_DEF) --lef $(CHECK_LEFS)
 	printf '%s\n' $(CELL_MODELS) $(TILE_NETLIST) scripts/sim/scan_shift_tile_tb.sv > $(SIM_DIR)/scan_tile.f
 	$(call simulate_netlist,$(SIM_DIR)/scan_tile.f,scan_shift_tile_tb,+lengths=$(SIM_DIR)/gvd_tile.lengths) \
 	    > $(SIM_DIR)/scan_tile.log 2>&1 || { grep -v warning $(SIM_DIR)/scan_tile.log | tail -20; exit 1; }
 	@grep "SCAN CHECK PASS" $(SIM_DIR)/scan_tile.log
 
 scan-check-top: $(CELL_MODELS)
-	python3 scripts/chain_lengths.py gvd_top $(SIM_DIR)/gvd_top.lengths --def build/gvd_top/final.def \
-	    --tile-def build/gvd_tile/final.def --lef $(TOP_LEFS)
-	printf '%s\n' $(CELL_MODELS) tb/cells/fakeregfile_64x64.sv build/gvd_tile/final/gvd_tile.v build/gvd_top/final.v \
+	python3 scripts/chain_lengths.py gvd_top $(SIM_DIR)/gvd_top.lengths --def $(TOP_FINAL_DEF) \
+	    --tile-def $(TILE_FINAL_DEF) --lef $(TOP_LEFS)
+	printf '%s\n' $(CELL_MODELS) tb/cells/fakeregfile_64x64.sv $(TILE_BLOCK_NETLIST) $(TOP_NETLIST) \
 	    scripts/sim/scan_shift_top_tb.sv > $(SIM_DIR)/scan_top.f
 	$(call simulate_netlist,$(SIM_DIR)/scan_top.f,scan_shift_top_tb,+lengths=$(SIM_DIR)/gvd_top.lengths) \
 	    > $(SIM_DIR)/scan_top.log 2>&1 || { grep -v warning $(SIM_DIR)/scan_top.log | tail -20; exit 1; }
@@ -169,10 +191,11 @@ CI_EQUIV_THREADS ?= 2
 SIGNOFF_CHECKS_TILE := lock,design,bench,mutants,coverage
 SIGNOFF_CHECKS_TOP := lock,design,bench,coverage,mutants
 
-FLOW_STEPS := flow_tile_place flow_tile flow_top_place flow_top
+FLOW_STEPS := flow_tile_place flow_tile flow_top_place flow_top flow_eco
 CHECK_STEPS := model bench_tile proofs review handoff_bad_inputs \
     early_tile floorplan_check_tile slvt_check_tile flow_report_tile equiv_tile bad_inputs_tile \
-    early_top floorplan_check_top slvt_check_top flow_report_top equiv_top bad_inputs_top
+    early_top floorplan_check_top slvt_check_top flow_report_top equiv_top bad_inputs_top \
+    bench_tile_eco bench_top_eco equiv_tile_eco eco_review
 CI_STEPS := bench_top $(FLOW_STEPS) $(CHECK_STEPS)
 
 # Each step's own make runs one job at a time, so that it takes no slot from the other two lanes.
@@ -201,6 +224,16 @@ ci_proofs := $(STEP_MAKE) proofs
 ci_review := $(STEP_MAKE) review-tests review-bad-inputs
 ci_handoff_bad_inputs := $(STEP_MAKE) handoff-bad-inputs
 
+# Release 1.2: the ECO on the routed tile with the top's GDS, the equivalence of its netlist with the
+# patched RTL, the ECO configurations' lock, design and bench, and the ECO review's benches.
+ci_flow_eco := $(FLOW_MAKE) tile-eco-final top-eco-gds
+ci_bench_tile_eco := $(STEP_MAKE) eco-sources && signoff run signoff/gvd_tile_eco.toml -j $(SIGNOFF_CORES) \
+    --only lock,design,bench --out build/checks/signoff/gvd_tile_eco.bench
+ci_bench_top_eco := $(STEP_MAKE) eco-sources && signoff run signoff/gvd_top_eco.toml -j $(SIGNOFF_CORES) \
+    --only lock,design,bench --out build/checks/signoff/gvd_top_eco.bench
+ci_equiv_tile_eco := $(STEP_MAKE) tile-eco-equiv EQUIV_THREADS=$(CI_EQUIV_THREADS)
+ci_eco_review := $(STEP_MAKE) eco-review-tests eco-review-bad-inputs
+
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	rm -rf $(CI_DIR)
@@ -216,6 +249,8 @@ ci-early_tile: ci-flow_tile_place
 ci-floorplan_check_tile ci-slvt_check_tile ci-flow_report_tile ci-equiv_tile ci-bad_inputs_tile: ci-flow_tile
 ci-early_top: ci-flow_top_place
 ci-floorplan_check_top ci-slvt_check_top ci-flow_report_top ci-equiv_top ci-bad_inputs_top: ci-flow_top
+ci-flow_eco: ci-flow_top
+ci-equiv_tile_eco ci-eco_review: ci-flow_eco
 
 # The checks also wait for the one before them in CHECK_STEPS.
 previous_check :=

@@ -39,7 +39,11 @@ FLOP = re.compile(r"^(SDFH|DFF)")
 
 # Spare groups are named spare_REGION_INDEX_CELL; they count towards no size figure. Their share of the
 # level's own cells and the farthest register from a spare flop are held to these bounds.
+# A spare whose output drives a net has been taken by an ECO and counts as a function cell from then on.
+# A group's tie cell always drives the group's tie net, so it counts as taken only where that net reaches
+# a cell other than a free spare.
 SPARE = re.compile(r"^spare_([a-z]+)_(\d+)_")
+TIE = re.compile(r"^TIE")
 SPARE_SHARE = (0.005, 0.015)
 SPARE_REACH = {"gvd_tile": 20.0, "gvd_top": 40.0}
 CLOCK_GATE = re.compile(r"^ICG")
@@ -129,6 +133,32 @@ def check_settings(report, level, values, where):
 
 # PLACEMENT
 
+def free_spares(design, library):
+    """Names of the spare cells that no ECO has taken, worked out once for each design."""
+    if getattr(design, "free_spares", None) is not None:
+        return design.free_spares
+    spares = {name for name in design.components if SPARE.match(name)}
+    outputs = {}
+    for name in spares:
+        macro = library.macro(design.components[name].master)
+        outputs[name] = {pin for pin, (direction, _) in macro.pins.items() if direction == "OUTPUT"}
+    driven = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            if instance in spares and pin in outputs[instance]:
+                driven.setdefault(instance, []).append(net)
+    taken = {name for name in driven if not TIE.match(design.components[name].master)}
+    for name, nets in driven.items():
+        if name in taken:
+            continue
+        loads = [instance for net in nets for instance, _ in design.nets[net] if instance != name]
+        if any(instance == "PIN" or instance not in spares or instance in taken for instance in loads):
+            taken.add(name)
+    design.free_spares = spares - taken
+    design.taken_spares = taken
+    return design.free_spares
+
+
 def standard_cells(design, library):
     """Placed core cells, fill and decap aside (both are CORE SPACER in the kit)."""
     cells = []
@@ -140,9 +170,10 @@ def standard_cells(design, library):
 
 
 def cell_area(design, library, spares=False):
-    """Area of the function's cells, or of the spare cells alone."""
+    """Area of the function's cells, or of the free spare cells alone."""
+    free = free_spares(design, library)
     return sum(macro.width * macro.height for component, macro in standard_cells(design, library)
-               if bool(SPARE.match(component.name)) == spares)
+               if (component.name in free) == spares)
 
 
 def check_placed(report, design):
@@ -195,22 +226,24 @@ def check_utilization(report, level, design, library, tile_design, final_path):
 def check_spares(report, level, design, library):
     """Spare groups in every region that the settings name, about 1% of the own cells, and a spare flop
     near every register."""
+    free = free_spares(design, library)
     groups = {}
-    for name, component in design.components.items():
+    for name in free:
         match = SPARE.match(name)
-        if match:
-            groups.setdefault((match.group(1), int(match.group(2))), []).append(component)
+        groups.setdefault((match.group(1), int(match.group(2))), []).append(design.components[name])
     own = cell_area(design, library)
     spare = cell_area(design, library, spares=True)
     share = spare / own if own else 0.0
     regions = sorted({region for region, _ in groups})
     cells = sum(len(members) for members in groups.values())
+    taken = f", {len(design.taken_spares)} taken by an ECO" if design.taken_spares else ""
     report.item("spares: share of cell area", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
-                f"{cells} spare cells in {len(groups)} groups ({', '.join(regions) or 'no region'}), {spare:.1f} um2, "
-                f"{100 * share:.2f}% of {own:.1f} um2, bounds {100 * SPARE_SHARE[0]:.1f} to {100 * SPARE_SHARE[1]:.1f}%")
+                f"{cells} free spare cells in {len(groups)} groups ({', '.join(regions) or 'no region'}){taken}, "
+                f"{spare:.1f} um2, {100 * share:.2f}% of {own:.1f} um2, "
+                f"bounds {100 * SPARE_SHARE[0]:.1f} to {100 * SPARE_SHARE[1]:.1f}%")
 
     spare_flops = [c for members in groups.values() for c in members if FLOP.match(c.master)]
-    registers = [c for name, c in design.components.items() if FLOP.match(c.master) and not SPARE.match(name)]
+    registers = [c for name, c in design.components.items() if FLOP.match(c.master) and name not in free]
     if not spare_flops or not registers:
         report.item("spares: reach of every register", False,
                     f"{len(spare_flops)} spare flops, {len(registers)} registers")
@@ -629,7 +662,8 @@ def check_chain_set(report, walker, design, label, chains, synchronizers):
     report.item(f"scan: {label} chains", not faults,
                 f"{len(chains)} chains from scan_in to scan_out" + (f"; {'; '.join(faults[:4])}" if faults else ""))
 
-    scan_flops = {name for name, c in design.components.items() if SCAN_FLOP.match(c.master) and not SPARE.match(name)}
+    free = free_spares(design, walker.library)
+    scan_flops = {name for name, c in design.components.items() if SCAN_FLOP.match(c.master) and name not in free}
     off = sorted(scan_flops - all_flops)
     report.item(f"scan: every {label} scan flop on a chain", not off,
                 f"{len(all_flops)} of {len(scan_flops)} scan flops on chains" + (f", first off: {off[0]}" if off else ""))
@@ -670,7 +704,9 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_path", required=True, help="the level's placed DEF")
     parser.add_argument("--settings", required=True, help="the level's flow settings")
-    parser.add_argument("--design", required=True, help="the level's sign-off design description (RTL list)")
+    sources = parser.add_mutually_exclusive_group(required=True)
+    sources.add_argument("--design", help="the level's sign-off design description (RTL list)")
+    sources.add_argument("--rtl", nargs="+", help="the level's RTL files, in place of a design description")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--final-def", required=True, help="the level's routed DEF, for the utilization")
     parser.add_argument("--tile-def", help="the hardened tile's DEF, whose cells count at the top")
@@ -691,7 +727,7 @@ def main():
             if not args.tile_def:
                 raise LayoutError("the top needs --tile-def")
             tile_design = read_def(args.tile_def)
-        rtl = json.loads(Path(args.design).read_text())["files"]
+        rtl = args.rtl or json.loads(Path(args.design).read_text())["files"]
         synchronizers = first_stages(rtl)
 
         check_settings(report, args.level, values, args.settings)

@@ -362,6 +362,7 @@ puts $handle "scan link: [join $chain_record { -> }]"
 puts $handle "before: $start_report"
 puts $handle "after:  [routed_summary]"
 close $handle
+file delete $reports/clipped_paths.txt
 foreach endpoint [concat [lmap flop $new_flops {string cat [$flop getName] /D}] [list [$rdata_flop getName]/D]] {
     report_checks -through [get_pins $endpoint] -path_delay max -scene slow -format full_clock_expanded \
         -fields {slew cap input_pins} -digits 1 >> $reports/clipped_paths.txt

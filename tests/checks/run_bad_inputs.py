@@ -193,6 +193,9 @@ def tile_cases():
     yield ("reset check: floating valid flag", lambda: make_target(
         "reset-check-tile-netlist", TILE_NETLIST=edited("floating_valid.v", TILE / "final.v", float_dec_valid)), 2,
         "RESET CHECK FAIL gvd_tile")
+    yield ("reset check: STATUS bit 1 unknown", lambda: make_target(
+        "reset-check-tile-netlist", TILE_NETLIST=edited("floating_status.v", TILE / "final.v", float_read_bit_1)), 2,
+        "RESET CHECK FAIL gvd_tile: the STATUS read")
     yield ("scan check: scan input tied low", lambda: make_target(
         "scan-check-tile", TILE_NETLIST=edited("tied_scan.v", TILE / "final.v", tie_first_scan_input)), 2,
         "SCAN CHECK FAIL")
@@ -286,6 +289,10 @@ def top_cases():
         "damaged", sdc="constraints/gvd_top.func.sdc", database=damaged_database(Path("build/gvd_top/5_3_eco.odb")),
         level="gvd_top", key="top", slow_libs=os.environ["TOP_SLOW_LIBS"], fast_libs=os.environ["TOP_FAST_LIBS"]), 1,
         "MISSED flow_report_top_macros")
+    yield ("reset check of the top: STATUS bit 1 unknown in the tiles", lambda: make_target(
+        "reset-check-top-netlist", TILE_BLOCK_NETLIST=edited(
+            "floating_status_block.v", TILE / "final" / "gvd_tile.v", float_read_bit_1)), 2,
+        "RESET CHECK FAIL gvd_top: the STATUS read")
 
 
 # FLOW REPORT
@@ -344,6 +351,11 @@ def make_target(target, **variables):
 
 def float_dec_valid(text):
     return re.sub(r"\.A\((\S+)\),(\s*)\.Y\(dec_valid\)\)", r".A(floating_net),\2.Y(dec_valid))", text, count=1)
+
+
+def float_read_bit_1(text):
+    """The read data flop of bit 1 takes a floating D, so that a STATUS read returns bit 1 unknown."""
+    return re.sub(r"(\\u_registers\.cfg_rdata\[1\]\$\w+\s+\([^;]*?\.D\()[^)]+\)", r"\1floating_status)", text, count=1)
 
 
 def tie_first_scan_input(text):

@@ -1,23 +1,25 @@
 # FORMAL PROOFS
 # Run from the repository root. Every proof job starts at most PROOF_JOBS solver processes, each on one
-# thread.
+# thread. The .sby files read the RTL under PROOF_RTL and the probes under PROOF_DIR, both taken from
+# the environment, so a proof runs only through these targets.
 
 PROOF_JOBS ?= 2
-PROOF_ENV  = TMPDIR=/tmp TERM=xterm
+PROOF_RTL  ?= rtl
+PROOF_DIR  ?= build/proofs
+PROOF_ENV  = TMPDIR=/tmp TERM=xterm PROOF_RTL=$(PROOF_RTL) PROOF_DIR=$(PROOF_DIR)
 SBY_EXE    ?= sby
 
 # LMS SAMPLE LINE RESET
 # Since release 1.1 the sample rows have no reset, so the unit is proved beside a copy whose rows reset as
 # release 1.0's line did, the line whose lost reset was tile mutant 107 of that draw.
-# The .sby files read the probes from build/proofs/lms_reset/probes, so that folder is fixed.
 LMS_RESET_SRC = tests/proofs/lms_reset
-LMS_RESET_DIR = build/proofs/lms_reset
+LMS_RESET_DIR = $(PROOF_DIR)/lms_reset
 
 .PHONY: proof-lms-reset
 proof-lms-reset:
 	rm -rf $(LMS_RESET_DIR)
 	mkdir -p $(LMS_RESET_DIR)
-	python3 $(LMS_RESET_SRC)/write_probes.py rtl/tile $(LMS_RESET_DIR)/probes
+	python3 $(LMS_RESET_SRC)/write_probes.py $(PROOF_RTL)/tile $(LMS_RESET_DIR)/probes
 	$(PROOF_ENV) $(SBY_EXE) -j $(PROOF_JOBS) -f -d $(LMS_RESET_DIR)/prove $(LMS_RESET_SRC)/prove.sby \
 	    > $(LMS_RESET_DIR)/prove.log 2>&1 || { tail -20 $(LMS_RESET_DIR)/prove.log; exit 1; }
 	@read status rest < $(LMS_RESET_DIR)/prove/status && test "$$status" = PASS \
@@ -39,15 +41,14 @@ proof-lms-reset:
 # Mutant 25 of the top's sign-off (28 in the release 1.0 draw): one group-generate term of the prefix adder
 # in an ACS compare held at zero, at position 1 and span 1. The compare reads only bit 11 of that sum, which
 # the node does not feed.
-# The .sby files read the package copies from build/proofs/compare_carry/probes, so that folder is fixed.
 COMPARE_CARRY_SRC = tests/proofs/compare_carry
-COMPARE_CARRY_DIR = build/proofs/compare_carry
+COMPARE_CARRY_DIR = $(PROOF_DIR)/compare_carry
 
 .PHONY: proof-compare-carry
 proof-compare-carry:
 	rm -rf $(COMPARE_CARRY_DIR)
 	mkdir -p $(COMPARE_CARRY_DIR)
-	python3 $(COMPARE_CARRY_SRC)/write_probes.py rtl/tile $(COMPARE_CARRY_DIR)/probes
+	python3 $(COMPARE_CARRY_SRC)/write_probes.py $(PROOF_RTL)/tile $(COMPARE_CARRY_DIR)/probes
 	$(PROOF_ENV) $(SBY_EXE) -j $(PROOF_JOBS) -f -d $(COMPARE_CARRY_DIR)/prove $(COMPARE_CARRY_SRC)/prove.sby \
 	    > $(COMPARE_CARRY_DIR)/prove.log 2>&1 || { tail -20 $(COMPARE_CARRY_DIR)/prove.log; exit 1; }
 	@read status rest < $(COMPARE_CARRY_DIR)/prove/status && test "$$status" = PASS \
@@ -97,13 +98,13 @@ endef
 # The zero copy check runs by PDR. Since release 1.1 each branch selects its lag-2 terms from its
 # predecessor's, and k-induction on all 32 branches did not finish within 15 minutes.
 PARTIAL_LOAD_SRC = tests/proofs/partial_load
-PARTIAL_LOAD_DIR = build/proofs/partial_load
+PARTIAL_LOAD_DIR = $(PROOF_DIR)/partial_load
 
 .PHONY: proof-partial-load
 proof-partial-load:
 	rm -rf $(PARTIAL_LOAD_DIR)
 	mkdir -p $(PARTIAL_LOAD_DIR)
-	python3 $(PARTIAL_LOAD_SRC)/write_probes.py rtl/tile $(PARTIAL_LOAD_DIR)/probes
+	python3 $(PARTIAL_LOAD_SRC)/write_probes.py $(PROOF_RTL)/tile $(PARTIAL_LOAD_DIR)/probes
 	$(call proof_pass,$(PARTIAL_LOAD_DIR)/open_gate,$(PARTIAL_LOAD_SRC)/prove.sby,open_gate,$@)
 	$(call proof_pass,$(PARTIAL_LOAD_DIR)/stuck_loaded,$(PARTIAL_LOAD_SRC)/prove.sby,stuck_loaded,$@)
 	$(call proof_pass_pdr,$(PARTIAL_LOAD_DIR)/zero_copy,$(PARTIAL_LOAD_SRC)/zero_copy.sby,prove,$@)
@@ -118,13 +119,13 @@ proof-partial-load:
 # Mutant 102 of the top's sign-off: the register port loads its status in every cycle. The agent reads
 # the tile's status only with a response, so the agent and the register port are proved together.
 REGISTER_STATUS_SRC = tests/proofs/register_status
-REGISTER_STATUS_DIR = build/proofs/register_status
+REGISTER_STATUS_DIR = $(PROOF_DIR)/register_status
 
 .PHONY: proof-register-status
 proof-register-status:
 	rm -rf $(REGISTER_STATUS_DIR)
 	mkdir -p $(REGISTER_STATUS_DIR)
-	python3 $(REGISTER_STATUS_SRC)/write_probes.py rtl/tile $(REGISTER_STATUS_DIR)/probes
+	python3 $(REGISTER_STATUS_SRC)/write_probes.py $(PROOF_RTL)/tile $(REGISTER_STATUS_DIR)/probes
 	$(call proof_pass,$(REGISTER_STATUS_DIR)/prove,$(REGISTER_STATUS_SRC)/prove.sby,,$@)
 	@# Bad input: the tile's status pins watched as well
 	$(call proof_fail,$(REGISTER_STATUS_DIR)/status_watched,$(REGISTER_STATUS_SRC)/status_watched.sby,,register_status_check.status_match,$@)

@@ -37,16 +37,18 @@ def lms_probes(text):
              r"\s*end\n")
     indent = only(text, write, "row write without reset").group(1)
 
+    # The probe ports follow the last port of the header, which is symbol_sign in release 1.1 and the
+    # saturation tests after the release 1.2 patch
+    last = only(text, r"^([ \t]*output logic .*?\w)([ \t]*//[^\n]*)?\n\);", "last port of the header")
     ports = (
-        "  output logic [FEXT_TAPS-1:0][PAIRS-1:0][1:0]                            symbol_sign,\n"
+        f"{last.group(1)},{last.group(2) or ''}\n"
         "  output logic [FILL_ADVANCES:0][PAIRS-1:0][SAMPLE_WIDTH-1:0]             probe_line,\n"
         "  output logic [FILL_ADVANCES:0]                                          probe_select,\n"
         "  output logic [POINT_WIDTH-1:0]                                          probe_decided,\n"
         "  output logic [FEXT_TAPS:0][POINT_WIDTH-1:0]                             probe_history\n"
         ");"
     )
-    probe = replace_once(text, r"^\s*output logic \[FEXT_TAPS-1:0\]\[PAIRS-1:0\]\[1:0\]\s+symbol_sign\b.*\n\);",
-                         ports, "symbol_sign port")
+    probe = text[:last.start()] + ports + text[last.end():]
     probe = replace_once(probe, r"^endmodule",
                          "  assign probe_line    = sample_line;\n"
                          "  assign probe_select  = row_select;\n"

@@ -1,4 +1,5 @@
 // The tile's register port and the port's agent beside a copy whose register port loads its status in every cycle.
+`include "register_port_flag.svh"
 module register_status_check
   import gvd_pkg::*;
 #(
@@ -16,6 +17,8 @@ module register_status_check
   input  logic [15:0]                                                     request_data,
   input  logic                                                            overflow_event,
   input  logic                                                            filled,
+  input  logic                                                            advance,
+  input  logic [PAIRS-1:0]                                                saturated,
   input  logic [PAIRS-1:0][COEF_WIDTH-1:0]                                isi_coef,
   input  logic [PAIRS-1:0][AGGRESSORS-1:0][FEXT_TAPS-1:0][COEF_WIDTH-1:0] fext_coef
 );
@@ -80,6 +83,10 @@ module register_status_check
     .cfg_rdata   (original.cfg_rdata),
     .cfg_status  (status_original),
     .filled      (filled),
+`ifdef CLIPPED_FLAG
+    .advance     (advance),
+    .saturated   (saturated),
+`endif
     .isi_coef    (isi_coef),
     .fext_coef   (fext_coef),
     .adapt       (original.adapt),
@@ -126,6 +133,10 @@ module register_status_check
     .cfg_rdata   (mutant.cfg_rdata),
     .cfg_status  (status_mutant),
     .filled      (filled),
+`ifdef CLIPPED_FLAG
+    .advance     (advance),
+    .saturated   (saturated),
+`endif
     .isi_coef    (isi_coef),
     .fext_coef   (fext_coef),
     .adapt       (mutant.adapt),
@@ -144,8 +155,9 @@ module register_status_check
   end
 
   // PROPERTIES
-  // The agent and port registers behind the views are compared too, so that the induction closes. The bad
-  // input watches the tile's status pins as well, which the mutant changes between responses.
+  // The agent and port registers behind the views are compared too, so that the induction closes, and so
+  // are the clipped flag's registers where the port has them. The bad input watches the tile's status pins
+  // as well, which the mutant changes between responses.
   always_comb begin
     if (started) begin
       views_match: assert (original == mutant);
@@ -163,6 +175,11 @@ module register_status_check
                            && u_registers_original.request_addr == u_registers_mutant.request_addr
                            && u_registers_original.request_data == u_registers_mutant.request_data);
       responses_match: assert (!original.cfg_rvalid || status_original == status_mutant);
+`ifdef CLIPPED_FLAG
+      flags_match: assert (u_registers_original.clipped == u_registers_mutant.clipped
+                           && u_registers_original.lms_edge == u_registers_mutant.lms_edge
+                           && u_registers_original.saturated_seen == u_registers_mutant.saturated_seen);
+`endif
       if (STATUS_WATCHED) begin
         status_match: assert (status_original == status_mutant);
       end

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the tile's register port with its response status loaded in every cycle, as mutant 102 has it."""
+"""Writes the tile's register port with its response status loaded in every cycle, as mutant 102 has it, and
+whether the port has the clipped flag."""
 import re
 import sys
 from pathlib import Path
@@ -34,6 +35,13 @@ def main():
     module = only(probe, r"^module gvd_register_port\b", "module gvd_register_port")
     probe = probe[:module.start()] + "module gvd_register_port_status_loaded" + probe[module.end():]
     (out / "gvd_register_port_status_loaded.sv").write_text(probe)
+
+    # Since release 1.2 the port takes the advance and the saturation tests for its clipped flag
+    advance = re.search(r"^\s*input\s+logic\s+advance,", text, re.M)
+    saturated = re.search(r"^\s*input\s+logic\s+\[PAIRS-1:0\]\s+saturated,", text, re.M)
+    if bool(advance) != bool(saturated):
+        sys.exit("write_probes: the register port has only one of the advance and saturated inputs")
+    (out / "register_port_flag.svh").write_text("`define CLIPPED_FLAG\n" if advance else "")
 
 
 if __name__ == "__main__":
