@@ -1,7 +1,7 @@
 # EQUIVALENCE OF A LEVEL'S LAST NETLIST WITH ITS RTL
 # $(eval $(call level_equiv,PREFIX,DESIGN,NETLIST,CLOCKS,BLACKBOXES,MACRO_LIBS)) defines PREFIX-equiv.
-# netlist_equiv takes three more: the RTL files, the synthesis hints and the folder's name under
-# build/checks/equiv.
+# netlist_equiv takes four more: the RTL files, the synthesis hints, the folder's name under
+# build/checks/equiv and, optionally, an active-low reset from which the run starts.
 # The reference is the RTL of $(DESIGN)_RTL with $(DESIGN)_PARAMS; hardened blocks stay black boxes on
 # both sides and SRAMs are compared at their pins. Scan is held off (scan_en at 0) and scan_out is taken
 # off both sides, since the RTL ties it low.
@@ -34,6 +34,7 @@ $(1)-equiv: $(3)
 	  echo "clock: [$$(subst $$(space),$$(comma) ,$(strip $(4)))]"; \
 	  $$(if $$(word 2,$(4)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
+	  $$(if $(10),echo "reset: {$(10): 0}"; echo "reset_cycles: 2";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $$(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $$(EQUIV_WALL_S)"; \
