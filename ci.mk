@@ -195,7 +195,7 @@ FLOW_STEPS := flow_tile_place flow_tile flow_top_place flow_top flow_eco
 CHECK_STEPS := model bench_tile proofs review handoff_bad_inputs \
     early_tile floorplan_check_tile slvt_check_tile flow_report_tile equiv_tile bad_inputs_tile \
     early_top floorplan_check_top slvt_check_top flow_report_top equiv_top bad_inputs_top \
-    bench_tile_eco bench_top_eco equiv_tile_eco eco_review
+    model_eco bench_tile_eco bench_top_eco equiv_tile_eco eco_review
 CI_STEPS := bench_top $(FLOW_STEPS) $(CHECK_STEPS)
 
 # Each step's own make runs one job at a time, so that it takes no slot from the other two lanes.
@@ -227,6 +227,7 @@ ci_handoff_bad_inputs := $(STEP_MAKE) handoff-bad-inputs
 # Release 1.2: the ECO on the routed tile with the top's GDS, the equivalence of its netlist with the
 # patched RTL, the ECO configurations' lock, design and bench, and the ECO review's benches.
 ci_flow_eco := $(FLOW_MAKE) tile-eco-final top-eco-gds
+ci_model_eco := $(STEP_MAKE) eco-sources && cd $(ECO_SRC)/model && python3 -m pytest -q -p no:cacheprovider
 ci_bench_tile_eco := $(STEP_MAKE) eco-sources && signoff run signoff/gvd_tile_eco.toml -j $(SIGNOFF_CORES) \
     --only lock,design,bench --out build/checks/signoff/gvd_tile_eco.bench
 ci_bench_top_eco := $(STEP_MAKE) eco-sources && signoff run signoff/gvd_top_eco.toml -j $(SIGNOFF_CORES) \

@@ -42,15 +42,17 @@
     "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": [
-      "+test=workload",
-      "+test=gaps",
-      "+test=reset",
-      "+test=regmap",
-      "+test=collide",
-      "+test=saturate",
-      "+test=wrap",
-      "+test=ties",
-      "+test=converge"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=gaps +cases=build/eco/src/tests/cases",
+      "+test=reset +cases=build/eco/src/tests/cases",
+      "+test=regmap +cases=build/eco/src/tests/cases",
+      "+test=collide +cases=build/eco/src/tests/cases",
+      "+test=saturate +cases=build/eco/src/tests/cases",
+      "+test=wrap +cases=build/eco/src/tests/cases",
+      "+test=ties +cases=build/eco/src/tests/cases",
+      "+test=converge +cases=build/eco/src/tests/cases",
+      "+test=clipped +cases=build/eco/src/tests/cases",
+      "+test=unclipped +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

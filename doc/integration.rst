@@ -10,14 +10,48 @@ samples enter on its west edge. The ports, registers and protocols are
 specified in the Guangxi-VD interface document, and the derivations of the
 sizes and margins below are in the Guangxi-VD plan.
 
-Release 1.1 is commit 4973ee1. Its tiles are smaller than those of release
-1.0, with the same function and port behaviour, and a fresh clone of it
-signs off at both levels (SIGNOFF PASS, the README's section Releases). Release 1.0
-stays buildable from commit 3df968d. Unless a figure names another source,
-it comes from the ``make signoff`` run of release 1.1 or from the hand-off
-views of the same build (``make handoff``). Figures that rest on the SRAM's
-typical-only model or on the 2 mW assumed for each SRAM are marked as
-estimates.
+Release 1.2 adds STATUS bit 1 of each tile, the clipped flag (interface,
+section The clipped flag), by a metal-only ECO on release 1.1's routed
+tile. Chip integration takes again the GDS, the Liberty models, the
+netlist of the tile and the SPEF, which ``make eco-handoff`` collects into
+``build/eco/handoff`` as ``make handoff`` does for release 1.1. The LEF of
+both levels, the pins, the outline, the supply pins and the bump feed
+points are release 1.1's, and the top's database is unchanged. Release
+1.1 (commit 4973ee1) and release 1.0 (commit 3df968d) stay buildable from
+their commits, and release 1.2's own checkout still builds release 1.1's
+databases first, since the ECO starts from them. Unless a figure names
+another source, it comes from release 1.1's ``make signoff`` run or its
+hand-off views; the ECO moves the figures below only where a release 1.2
+figure is given. Figures that rest on the SRAM's typical-only model or on
+the 2 mW assumed for each SRAM are marked as estimates.
+
+Release 1.2
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - What changed
+   * - GDS
+     - The tile's layout holds the ECO's wires and vias on M2 to M6; every
+       cell keeps its master and place, fill included. The top's GDS merges
+       the ECO tile into all eight placements
+   * - Liberty
+     - Written again from the ECO tile and from the top with the ECO tile's
+       models. Release 1.2's top SS and FF models are committed under
+       ``views/release_1.2`` (``make eco-views-of-record``)
+   * - Netlist
+     - ``gvd_tile.v`` connects 15 spare gates and 6 spare flops; ``gvd_top.v``
+       is unchanged
+   * - LEF, pins, SDC
+     - Unchanged. The ECO checks that the tile's LEF written from its
+       database equals release 1.1's
+   * - Scan
+     - Chain 5 of each tile holds the flag's six flops and is 497 flops
+       long (491 in release 1.1), so top chains through ``scan_out[8t+5]``
+       shift six cycles longer
 
 Hand-off views
 ==============

@@ -10,7 +10,7 @@ ECO_SOURCE_FILES := $(shell git ls-files rtl tb tests model 2>/dev/null)
 eco-sources: $(ECO_SRC)/done
 build/eco/stamps/src: FORCE
 	@mkdir -p build/eco/stamps
-	@$(STAMP) $@ $(ECO_SOURCE_FILES) $(ECO_PATCHES) eco/eco.mk
+	@$(STAMP) $@ $(ECO_SOURCE_FILES) $(ECO_PATCHES)
 $(ECO_SRC)/done: build/eco/stamps/src
 	@rm -rf $(ECO_SRC).new
 	@mkdir -p $(ECO_SRC).new
@@ -85,5 +85,6 @@ build/eco/gvd_tile/reports/clipped_moves.txt: build/eco/gvd_tile/eco.odb flow/ti
 	    build/eco/gvd_tile/touched_nets.txt $@
 
 # EQUIVALENCE OF THE ECO NETLIST WITH THE PATCHED RTL
-# The hints are those of release 1.1's synthesis, whose netlist the ECO netlist keeps.
-$(eval $(call netlist_equiv,tile-eco,gvd_tile,build/eco/gvd_tile/final.v,clk_core,,,$(gvd_tile_eco_RTL),build/gvd_tile/synth/stages,gvd_tile_eco))
+# The hints are those of the patched RTL's synthesis, whose registers the ECO netlist pairs with. The
+# run starts from a core reset: from any power-up state it found no relation between the registers.
+$(eval $(call netlist_equiv,tile-eco,gvd_tile,build/eco/gvd_tile/final.v,clk_core,,,$(gvd_tile_eco_RTL),build/eco/gvd_tile/synth/stages,gvd_tile_eco,rst_core_n))

@@ -371,3 +371,33 @@ included. Runs on provisional tile views are estimates.
      - 0
      - 104,248
      - gvd_tile_recovery
+   * - ECO 1, one event flop behind the four saturation tests
+     - tile
+     - ECO routed
+     - -37.6
+     -
+     - +15.9
+     -
+     - 0
+     -
+     - release_1.2_eco
+   * - ECO 2, a flop for each test, gates in list order
+     - tile
+     - ECO routed
+     - +9.6
+     - 0
+     - +15.9
+     -
+     - 0
+     -
+     - release_1.2_eco
+   * - ECO 2, read data gate first (release 1.2)
+     - tile
+     - ECO routed
+     - +29.6
+     - 0
+     - +13.2
+     -
+     - 0
+     - 7,899.5
+     - release_1.2_eco

@@ -13,6 +13,20 @@ gvd_tile,setup_slack_ns,0.037899
 gvd_tile,synth_cells,50954
 gvd_tile,timed_endpoints,19812
 gvd_tile,wire_length_um,301199
+gvd_tile_eco,bench_cycles,4007
+gvd_tile_eco,bench_port_bits_per_cycle,8
+gvd_tile_eco,cell_area_um2,7915.13
+gvd_tile_eco,core_area_um2,11874.9
+gvd_tile_eco,die_area_um2,12135.2
+gvd_tile_eco,excepted_endpoints,0
+gvd_tile_eco,exceptions,1
+gvd_tile_eco,hold_slack_ns,0.012306
+gvd_tile_eco,period_ns,0.889
+gvd_tile_eco,power_mw,39.7278
+gvd_tile_eco,setup_slack_ns,0.037901
+gvd_tile_eco,synth_cells,50317
+gvd_tile_eco,timed_endpoints,19842
+gvd_tile_eco,wire_length_um,301617
 gvd_top,bench_cycles,9460
 gvd_top,bench_port_bits_per_cycle,8
 gvd_top,cell_area_um2,5155.34

@@ -10,18 +10,19 @@ configuration on a 400 MHz fabric clock. The hard macro is built on ASAP7.
 
 <img src="runs/gvd_top_final.png" width="480" alt="Routed top: two rows of four tiles, the feeder strip on the west edge and the SRAM column on the east edge">
 
-**Status: release 1.1.** Release 1.1 recovers a fifth of the tile's cells and 14% of its power at the
-same function, ports and clock: 50,954 synthesized cells (1.0: 63,784) and 39.71 mW at TT on the
-workload (1.0: 46.41 mW), which meets the goals of 51,000 cells and 40.0 mW in the tile's
-configuration. The tile's die shrinks from 14,345 to 12,135 um2 and the block's from 133,355 to
-114,239 um2. The RTL changed for this job alone (plan, section Size and the sizing parameter; run
-record `runs/gvd_tile_recovery.rst`). Release 1.1 is commit `4973ee1`, and section Releases gives the commits and verdicts. Nothing is
-listed open in `signoff/pending`.
+**Status: release 1.2.** Release 1.2 adds STATUS bit 1 of each tile, the clipped flag, which latches
+a saturated LMS estimate for bring-up of the adaptation (`doc/interface.rst`, section The clipped flag).
+Release 1.1's layout is frozen, so the flag came as a metal-only ECO on release 1.1's routed tile: 15
+spare gates and 6 spare flops wired in, 23 existing nets and 21 new ones routed, and no cell added,
+moved or resized (plan, section Release 1.2; run record `runs/release_1.2_eco.rst`). The tile keeps its
+pins and LEF, and the top its database; only the GDS, the timing views and the tile's netlist change
+for chip integration (`doc/integration.rst`). Section Releases gives the commits and verdicts.
 
-**RTL freeze.** The RTL of release 1.1 is frozen at commit `b0eaa5b`, the last commit that changed
-`rtl/`. An RTL change needs a reason from a report, a review finding or a failing test. The look-ahead
-change was reviewed on the specification and the plan before it landed, and the later stage B and LMS
-changes in a second review (`doc/design_review.rst`, rows L1 to L8).
+**RTL freeze.** The RTL of release 1.1 stays frozen at commit `b0eaa5b` under `rtl/`, together with its
+benches, cases, flow, constraints and tools, so that make still builds release 1.1's databases, from
+which the ECO starts. Release 1.2's RTL, bench, model and case changes are the patches in `eco/`,
+which make applies to a copy under `build/eco/src`. The flag and its ECO plan were reviewed before the
+ECO script was fixed (`doc/design_review.rst`, rows E1 to E4).
 
 ## Targets and results
 
