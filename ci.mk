@@ -227,7 +227,7 @@ ci_handoff_bad_inputs := $(STEP_MAKE) handoff-bad-inputs
 # Release 1.2: the ECO on the routed tile with the top's GDS, the equivalence of its netlist with the
 # patched RTL, the ECO configurations' lock, design and bench, and the ECO review's benches.
 ci_flow_eco := $(FLOW_MAKE) tile-eco-final top-eco-gds
-ci_model_eco := $(STEP_MAKE) eco-sources && cd $(ECO_SRC)/model && python3 -m pytest -q -p no:cacheprovider
+ci_model_eco = $(STEP_MAKE) eco-sources && cd $(ECO_SRC)/model && python3 -m pytest -q -p no:cacheprovider
 ci_bench_tile_eco := $(STEP_MAKE) eco-sources && signoff run signoff/gvd_tile_eco.toml -j $(SIGNOFF_CORES) \
     --only lock,design,bench --out build/checks/signoff/gvd_tile_eco.bench
 ci_bench_top_eco := $(STEP_MAKE) eco-sources && signoff run signoff/gvd_top_eco.toml -j $(SIGNOFF_CORES) \

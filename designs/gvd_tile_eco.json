@@ -52,7 +52,8 @@
       "+test=ties +cases=build/eco/src/tests/cases",
       "+test=converge +cases=build/eco/src/tests/cases",
       "+test=clipped +cases=build/eco/src/tests/cases",
-      "+test=unclipped +cases=build/eco/src/tests/cases"
+      "+test=unclipped +cases=build/eco/src/tests/cases",
+      "+test=limits +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,5 +1,5 @@
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 43411bd..9bfa7d7 100644
+index 43411bd..57367d8 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -4,15 +4,17 @@
@@ -24,6 +24,15 @@ index 43411bd..9bfa7d7 100644
  
  Run from the repository root: python3 tests/gen_cases.py
  """
+@@ -26,7 +28,7 @@ from pathlib import Path
+ ROOT = Path(__file__).resolve().parent.parent
+ sys.path.insert(0, str(ROOT / "model"))
+ 
+-from gvd_model.arithmetic import ROUNDING, SAMPLE_MAX, SAMPLE_MIN, to_signed  # noqa: E402
++from gvd_model.arithmetic import ROUNDING, SAMPLE_MAX, SAMPLE_MIN, pair_estimate, to_signed  # noqa: E402
+ from gvd_model.channel import Channel, pack_sample, random_bytes, unpack_sample  # noqa: E402
+ from gvd_model.tile import TileModel, fext_address  # noqa: E402
+ from gvd_model.top import Feeder  # noqa: E402
 @@ -89,6 +91,8 @@ class TileCase:
          self.data_check_from = 0
          self.data_errors_allowed = 0
@@ -81,29 +90,53 @@ index 43411bd..9bfa7d7 100644
      path = CASES / f"tile_{case.name}.hex"
      path.write_text(BANNER + "\n".join(lines) + "\n")
      return path
-@@ -575,8 +590,156 @@ def tile_converge():
+@@ -575,8 +590,252 @@ def tile_converge():
      return case, outputs
  
  
 +# SATURATED LMS ESTIMATES
-+# With these coefficients, pairs 0 and 1 at level +2 give pair 0 a lag-2 estimate sum of 2,052, and
-+# pairs 0, 1 and 3 at +2 give pair 3 one of -3,064. Two symbols after a spike the samples carry the
-+# saturated estimates, so the decisions follow the samples exactly and the LMS edge of that later
-+# symbol registers one saturation.
++# With CLIP_COEFFICIENTS, pairs 0 and 1 at level +2 give pair 0 a lag-2 estimate sum of 2,052, and
++# pairs 0, 1 and 3 at +2 give pair 3 one of -3,064. With SELECTIVE_COEFFICIENTS pair p weighs
++# pairs p and p + 1 (mod 4) by 511, so levels of +2 on those two saturate pair p alone. With
++# FULL_COEFFICIENTS of pair p, +2 on every pair gives it a sum of 4,096. Two symbols after a spike
++# the samples carry the estimates, so the decisions follow the samples exactly and the LMS edge of
++# that later symbol registers one saturation.
 +CLIP_COEFFICIENTS = [(0x10, 511), (fext_address(0, 1, 0), 511),
 +                     (0x13, -512), (fext_address(3, 0, 0), -512), (fext_address(3, 1, 0), -512)]
-+SPIKES = (
-+    (pack_sample((64, 64, 0, 0)), pack_sample((127, 0, 0, 0))),
-+    (pack_sample((64, 64, 0, 64)), pack_sample((127, 0, 0, -128))),
-+)
++SELECTIVE_COEFFICIENTS = [(address, 0) for address in COEFFICIENT_ADDRESSES]
++SELECTIVE_COEFFICIENTS += [(0x10 + pair, 511) for pair in range(4)]
++SELECTIVE_COEFFICIENTS += [(fext_address(pair, (pair + 1) % 4, 0), 511) for pair in range(4)]
 +STATUS = 0x01
 +
 +
-+def spiked(length, positions, kind=0):
++def full_coefficients(pair):
++    return [(address, 511 if address in (0x10 + pair, *(fext_address(pair, other, 0) for other in range(4) if other != pair))
++             else 0) for address in COEFFICIENT_ADDRESSES]
++
++
++def spike(levels, writes):
++    """The sample of a spike at the given levels and its echo two symbols later, for the
++    coefficients that writes leave."""
++    isi = [0] * 4
++    fext = [[[0] * FEXT_TAPS for _ in range(4)] for _ in range(4)]
++    for address, value in writes:
++        if address in ISI_ADDRESSES:
++            isi[address - 0x10] = value
++        else:
++            offset = address - 0x40
++            fext[offset >> 4][(offset >> 2) & 3][offset & 3] = value
++    echo = [pair_estimate(pair, [levels], isi, fext, FEXT_TAPS) for pair in range(4)]
++    return pack_sample([32 * level for level in levels]), pack_sample(echo)
++
++
++SPIKES = (spike((2, 2, 0, 0), CLIP_COEFFICIENTS), spike((2, 2, 0, 2), CLIP_COEFFICIENTS))
++
++
++def spiked(length, positions, kind=SPIKES[0]):
 +    """Level-0 samples with a spike at each position."""
 +    words = [0] * length
 +    for position in positions:
-+        words[position], words[position + 2] = SPIKES[kind]
++        words[position], words[position + 2] = kind
 +    return words
 +
 +
@@ -127,38 +160,53 @@ index 43411bd..9bfa7d7 100644
 +
 +
 +def tile_clipped():
-+    """The clipped flag: set by a saturation and held through later samples, cleared by a read,
-+    saturations registered at the edges that begin and end a read's access cycle, resets in
-+    mid-traffic, and adaptation on."""
++    """The clipped flag: set by a saturation and held through later samples and other accesses,
++    cleared by a read, saturations registered at the edges that begin and end a read's access
++    cycle, each pair saturating alone and at a sum of 4,096, adaptation on, and resets in
++    mid-traffic."""
 +    case = TileCase("clipped", seed=10)
 +    case.reset()
 +    case.read(STATUS)
 +    for address, value in CLIP_COEFFICIENTS:
 +        case.write(address, value)
 +
-+    # set, held through 300 samples, left by a write, then cleared by a read
++    # set, then held through 300 samples, a CTRL read, a STATUS write and an idle bus that shows
++    # STATUS, then cleared by a read
 +    held = case.stream(spiked(400, [40]))
 +    case.read(STATUS)
 +    case.read(STATUS)
 +    case.idle(3)
 +
 +    # the edges of an access cycle, at both spike kinds and with gaps between samples
-+    edges = [case.stream(spiked(40, [4], kind=number % 2), idle_chance=0.3 * (number >= 3), longest_gap=2)
++    edges = [case.stream(spiked(40, [4], SPIKES[number % 2]), idle_chance=0.3 * (number >= 3), longest_gap=2)
 +             for number in range(6)]
 +    burst = case.stream(spiked(40, [4]))
 +    adapting = len(case.cycles)
 +    case.write(0x00, ctrl(adapt=1, step=4))
-+    case.stream(spiked(60, [10, 30], kind=1))
++    case.stream(spiked(60, [10, 30], SPIKES[1]))
 +    case.write(0x00, ctrl(adapt=0, step=4))
 +    case.stream([0] * 10)
 +
-+    # resets while samples flow: at the LMS edge of a saturation, one edge after it, and with the
-+    # flag set
++    # each pair alone, then each pair at a sum of 4,096 with the others' coefficients at 0
++    alone = []
++    for address, value in SELECTIVE_COEFFICIENTS:
++        case.write(address, value)
++    for pair in range(4):
++        levels = tuple(2 if other in (pair, (pair + 1) % 4) else 0 for other in range(4))
++        alone.append(case.stream(spiked(40, [4], spike(levels, SELECTIVE_COEFFICIENTS))))
++    for pair in range(4):
++        writes = full_coefficients(pair)
++        for address, value in writes:
++            case.write(address, value)
++        alone.append(case.stream(spiked(40, [4], spike((2, 2, 2, 2), writes))))
++
++    # resets while samples flow: at the LMS edge of a saturation for one and two cycles, one edge
++    # after it, and with the flag set
 +    resets = []
-+    for delay in (0, 1, 60):
++    for delay, length in ((0, 1), (0, 2), (1, 2), (60, 2)):
 +        for address, value in CLIP_COEFFICIENTS:
 +            case.write(address, value)
-+        resets.append((case.stream(spiked(200, [30])), delay))
++        resets.append((case.stream(spiked(200, [30])), delay, length))
 +    case.idle(40)
 +
 +    # reads placed from the model's saturation edges
@@ -175,6 +223,9 @@ index 43411bd..9bfa7d7 100644
 +        intended[cycle] = flag
 +
 +    first = event_after(held)
++    for index in range(first + 1, first + 200):
++        case.cycles[index]["cfg_addr"] = STATUS
++    case.attach(first + 100, False, 0x00)
 +    case.attach(first + 150, True, STATUS, 0x0002)
 +    read_status(first + 200, 1)
 +    for number, start in enumerate(edges):
@@ -186,15 +237,18 @@ index 43411bd..9bfa7d7 100644
 +    for cycle in range(edge - 4, edge + 5):
 +        read_status(cycle, int(cycle == edge + 1))
 +    read_status(event_after(adapting) + 40, 1)
++    for start in alone:
++        read_status(start + 2, 0)
++        read_status(event_after(start) + 2, 1)
 +
-+    # Samples flow through each two-cycle reset. A read follows in the first cycle after it and
-+    # another 30 cycles later.
-+    for start, delay in resets:
++    # Samples flow through each reset. A read follows in the first cycle after it and another 30
++    # cycles later.
++    for start, delay, length in resets:
 +        at = event_after(start) + delay
-+        for index in (at, at + 1):
++        for index in range(at, at + length):
 +            case.cycles[index]["rst_n"] = 0
-+        read_status(at + 2, 0)
-+        read_status(at + 32, 0)
++        read_status(at + length, 0)
++        read_status(at + length + 30, 0)
 +        events = saturation_edges(case)
 +    print(f"tile clipped: {len(events)} saturations")
 +
@@ -233,13 +287,64 @@ index 43411bd..9bfa7d7 100644
 +    return case, outputs
 +
 +
++class LimitProbe(TileModel):
++    """Tile model that lists each coefficient and direction in which an LMS update goes past a limit."""
++
++    def __init__(self, **kwargs):
++        self.limits_passed = set()
++        super().__init__(**kwargs)
++
++    def _lms_update(self):
++        if self.adapt and self.step_size:
++            for pair in range(4):
++                direction = self.step_size * self.error_signs[pair]
++                for aggressor in range(4):
++                    if aggressor == pair:
++                        value = self.isi[pair] + direction * self.symbol_signs[0][pair]
++                    else:
++                        value = self.fext[pair][aggressor][0] + direction * self.symbol_signs[0][aggressor]
++                    if value > 511 or value < -512:
++                        self.limits_passed.add((pair, aggressor, value > 0))
++        return super()._lms_update()
++
++
++def tile_limits():
++    """LMS at the largest step from coefficients next to the limits, so that every coefficient is
++    updated past each limit and saturates."""
++    case = TileCase("limits", seed=12)
++    source = case.random
++    case.reset()
++    for number in range(12):
++        for address in COEFFICIENT_ADDRESSES:
++            case.write(address, source.choice((505, 509, -506, -510)))
++        case.write(0x00, ctrl(adapt=1, step=15))
++        if number % 2:
++            words = [pack_sample([source.choice((-64, -32, 0, 32, 64)) for _ in range(4)]) for _ in range(150)]
++        else:
++            words = [source.getrandbits(32) for _ in range(150)]
++        start = case.stream(words)
++        case.sprinkle_reads(start, len(case.cycles), 0.05, COEFFICIENT_ADDRESSES)
++        case.write(0x00, ctrl(adapt=0, step=15))
++        for address in COEFFICIENT_ADDRESSES:
++            case.read(address)
++    case.idle(4)
++    probe = LimitProbe(fext_taps=FEXT_TAPS)
++    outputs = []
++    for entry in case.cycles:
++        probe.step({key: entry[key] for key in INPUT_NAMES})
++        outputs.append(probe.outputs())
++    if len(probe.limits_passed) != 2 * 16:
++        raise SystemExit(f"tile limits: LMS passes only {len(probe.limits_passed)} of the 32 limits")
++    return case, outputs
++
++
  TILE_CASES = [tile_workload, tile_gaps, tile_reset, tile_regmap, tile_collide, tile_saturate,
 -              tile_wrap, tile_ties, tile_converge]
-+              tile_wrap, tile_ties, tile_converge, tile_clipped, tile_unclipped]
++              tile_wrap, tile_ties, tile_converge, tile_clipped, tile_unclipped, tile_limits]
  
  
  # TOP STREAMS
-@@ -619,10 +782,13 @@ class TopSet:
+@@ -619,10 +878,13 @@ class TopSet:
          self.segment = segment
          self.setup = setup or [[] for _ in range(PORTS)]
          self.checkpoints = sorted(set(checkpoints) | {count})
@@ -255,7 +360,7 @@ index 43411bd..9bfa7d7 100644
      feeder = Feeder()
      tile = model(fext_taps=FEXT_TAPS)
      tile.step(rst_n=0)
-@@ -645,6 +811,8 @@ def port_stream(at_pins, schedule, segment, setup, checkpoints, rewrites, model=
+@@ -645,6 +907,8 @@ def port_stream(at_pins, schedule, segment, setup, checkpoints, rewrites, model=
          if seen["dec_valid"]:
              outputs.append((seen["dec_symbol"], seen["dat_byte"]))
          limits.update(value for value in coefficient_list(tile) if value in (511, -512))
@@ -264,7 +369,7 @@ index 43411bd..9bfa7d7 100644
  
      # Samples pause while the deskew changes, so the feeder and the tile are emptied first.
      def flush():
-@@ -671,6 +839,7 @@ def write_top_set(top):
+@@ -671,6 +935,7 @@ def write_top_set(top):
      expected = []
      snapshots = []
      top.limits = []
@@ -272,7 +377,7 @@ index 43411bd..9bfa7d7 100644
      for port in range(PORTS):
          if top.words:
              words = top.words[port]
-@@ -679,8 +848,10 @@ def write_top_set(top):
+@@ -679,8 +944,10 @@ def write_top_set(top):
          initial = top.schedule[0][port]
          at_pins = skewed(words, [max(initial) - delay for delay in initial]) if not top.segment else words
          rewrites = {segment: writes[port] for segment, writes in top.rewrites.items()}
@@ -284,7 +389,7 @@ index 43411bd..9bfa7d7 100644
          pins.append(at_pins)
          expected.append(outputs)
          snapshots.append(coefficients)
-@@ -731,9 +902,18 @@ def write_top_set(top):
+@@ -731,9 +998,18 @@ def write_top_set(top):
                  word = (1 << 80) | (checkpoint << 48) | (request_word(0, port, address) << 16) | signed16(value)
                  lines.append(f"{word:021x}")
      (CASES / f"top_{top.name}_final.hex").write_text(BANNER + "\n".join(lines) + "\n")
@@ -303,7 +408,7 @@ index 43411bd..9bfa7d7 100644
  # CARRY THROUGH THE ESTIMATE ADDER
  # A branch's corrected sample is the sum 16 x sample + 15 - S, where S is the estimate sum with the
  # rounding constant. When S is one below a rounding step and the corrected sample lies exactly on a
-@@ -926,6 +1106,8 @@ def live_port_stream(at_pins, deskew, setup, pair, value, first, last):
+@@ -926,6 +1202,8 @@ def live_port_stream(at_pins, deskew, setup, pair, value, first, last):
          seen = tile.outputs()
          if seen["dec_valid"]:
              outputs.append((seen["dec_symbol"], seen["dat_byte"]))
@@ -312,7 +417,7 @@ index 43411bd..9bfa7d7 100644
  
      # The feeder applies its delay to the sample in its input register, which is sample s in the
      # step that takes sample s + 1.
-@@ -1032,11 +1214,51 @@ def top_live():
+@@ -1032,11 +1310,51 @@ def top_live():
      for port, switch, index, (symbol, byte) in differences:
          lines.append(f"{(2 << 62) | (port << 59) | (switch << 43) | (index << 27) | (symbol << 8) | byte:016x}")
      (CASES / f"top_{name}_switch.hex").write_text(BANNER + "\n".join(lines) + "\n")

@@ -60,34 +60,40 @@ A release is named by its commit: the checkout holds no tags. Each builds from i
 |---|---|---|---|---|
 | 1.0 | `3df968d` | first release | SIGNOFF PASS, tile 26 and top 29 passed | SIGNOFF PASS, tile 28 and top 31 passed |
 | 1.1 | `4973ee1` | tile area and power recovery | SIGNOFF PASS, tile 27 and top 30 passed | SIGNOFF PASS, tile 28 and top 31 passed (lock, record, views of record and goals compared) |
+| 1.2 | the commit that adds this row | clipped flag in STATUS, by a metal-only ECO on 1.1's tile | run on the release's fresh clone; verdicts in `runs/release_1.2_signoff.rst` | run on the release's fresh clone |
 
-Release 1.0's records are `runs/closure_signoff.rst` and `runs/release_1.0_signoff.txt`, and release
-1.1's `runs/release_1.1_signoff.rst`. Before and after, from the two releases' sign-off runs:
+Release 1.0's records are `runs/closure_signoff.rst` and `runs/release_1.0_signoff.txt`, release 1.1's
+`runs/release_1.1_signoff.rst`, and release 1.2's `runs/release_1.2_eco.rst` (the ECO) and
+`runs/release_1.2_signoff.rst` (its sign-off). At release 1.2, `make signoff` signs off the ECO at both
+levels (`signoff/gvd_tile_eco.toml`, `signoff/gvd_top_eco.toml`), and `make signoff-base` release 1.1's
+databases, which the same checkout still builds. Before and after, from the releases' sign-off runs:
 
-| Figure | 1.0 | 1.1 |
-|---|---|---|
-| Tile cells, synthesized | 63,784 | 50,954 |
-| Tile cell area, in sign-off | 9,382.5 um2 | 7,915.1 um2 |
-| Tile die, utilization | 14,345 um2, 66.5% | 12,135 um2, 66.5% |
-| Top die, utilization | 133,355 um2, 62.3% | 114,239 um2, 62.4% |
-| Tile setup / hold | +23.9 / +15.4 ps | +37.9 / +15.5 ps |
-| Top setup / hold | +84.4 / +9.5 ps | +75.5 ps / +9.2 ps |
-| ACS loop, flat | +30.3 ps | +51.9 ps |
-| Insertion, skew across | 577.8, 38.3 ps | 537.9 ps, 39.1 ps |
-| IR drop, tile / top | 0.36% / 1.89% (est.) | 0.38% VDD, 0.36% VSS / 1.97% VDD, 1.84% VSS (est.) |
-| Power, tile / top | 46.41 / 437.2 mW (est.) | 39.71 / 383.3 mW (est.) |
+| Figure | 1.0 | 1.1 | 1.2 |
+|---|---|---|---|
+| Tile cells, synthesized | 63,784 | 50,954 | 50,954 in the layout; 50,317 from the patched RTL (`files.synth`) |
+| Tile cells added, moved, resized by the ECO | | | 0, 0, 0 (15 spare gates and 6 spare flops taken) |
+| Tile cell area, in sign-off | 9,382.5 um2 | 7,915.1 um2 | 7,915.1 um2 |
+| Tile die, utilization | 14,345 um2, 66.5% | 12,135 um2, 66.5% | 12,135 um2, 66.5% |
+| Top die, utilization | 133,355 um2, 62.3% | 114,239 um2, 62.4% | 114,239 um2, 62.4% |
+| Tile setup / hold | +23.9 / +15.4 ps | +37.9 / +15.5 ps | +37.9 / +12.3 ps |
+| Top setup / hold | +84.4 / +9.5 ps | +75.5 ps / +9.2 ps | from the release's sign-off run |
+| ACS loop, flat | +30.3 ps | +51.9 ps | +51.9 ps |
+| Insertion, skew across | 577.8, 38.3 ps | 537.9 ps, 39.1 ps | 541.3 ps, 42.5 ps |
+| Power, tile / top | 46.41 / 437.2 mW (est.) | 39.71 / 383.3 mW (est.) | 39.73 mW / from the release's sign-off run |
+| Scan chain 5 of a tile | 491 | 491 | 497 |
 
-To build a release, clone the repository, check out the release's commit, and run `make` (everything) or `make signoff` (everything,
-then the sign-off command on both levels and the own checks). Release 1.0 stays buildable from its
-commit. The views delivered are those of `make handoff`: the top's GDS with the tiles merged, LEF of
-both levels, SS, TT and FF Liberty of both levels, both netlists, SPEF of each corner (ASAP7 has one set
-of extraction rules, so the three are one extraction), and the SDC of both modes. The top's LEF and its
-SS and FF Liberty are committed under `views/` as the views of record, and `doc/integration.rst` gives
-the notes for chip integration.
+To build a release, clone the repository, check out the release's commit, and run `make` (everything)
+or `make signoff` (everything, then the sign-off command on both levels and the own checks). Releases
+1.0 and 1.1 stay buildable from their commits. The views delivered are those of `make handoff`, and at
+release 1.2 those of `make eco-handoff`: the top's GDS with the tiles merged, LEF of both levels, SS, TT
+and FF Liberty of both levels, both netlists, SPEF of each corner (ASAP7 has one set of extraction
+rules, so the three are one extraction), and the SDC of both modes. The top's LEF and its SS and FF
+Liberty are committed under `views/` as the views of record (release 1.2's models under
+`views/release_1.2`), and `doc/integration.rst` gives the notes for chip integration.
 
-What release 1.1 closed: the cells and power of the tile, the outlines derived again (tile at 66%, top
-at 62% and 1.3:1), the trace of the clock insertion, skew and ACS-loop changes (run record), and the
-stale comment on the bump array. What stays open is listed under Open items.
+What release 1.2 closed: the clipped flag at both levels, by a metal-only ECO (no cell added, moved or
+resized, 23 existing nets rerouted against a bound of 250), its review (rows E1 to E4), and the own
+checks and equivalence on the ECO layouts. What stays open is listed under Open items.
 
 ## Layout of the repository
 
@@ -111,30 +117,38 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`.ci/run` installs make, git and the Python packages of `model/requirements.txt`, then builds
-everything in an empty `build/` of a fresh clone. It refuses a `build/` that is already there, such as
-a working tree's link to a cache, so that no stage left over from an earlier build can hide a missing
-file. `make ci` runs the model's tests, the benches of both levels under the sign-off command (lock,
-design, bench, coverage and mutants at both levels), the flow at full size through the ECO stage and
-the final views at both levels, the early sign-off check on each placed level, equivalence of each
+`.ci/run` installs make, git, patch, tar and the Python packages of `model/requirements.txt`, then
+builds everything in an empty `build/` of a fresh clone. It refuses a `build/` that is already there,
+such as a working tree's link to a cache, so that no stage left over from an earlier build can hide a
+missing file. `make ci` runs the model's tests, the benches of both levels under the sign-off command
+(lock, design, bench, coverage and mutants at both levels), the flow at full size through the ECO stage
+and the final views at both levels, the early sign-off check on each placed level, equivalence of each
 level's last netlist with the RTL, the project's own floorplan, SLVT and flow-report checks, each
 check's bad-input case, the proofs (`make proofs`), the design review's benches (`make review-tests`,
-and `make review-bad-inputs`, in which each must fail) and the hand-off GDS check's bad inputs. Three
-steps run side by side on at most 8 cores: the top's sign-off bench, the flow's stages one after
-another, and the other checks one after another. A run from an empty build folder on a clean clone of commit `56b8531` with an empty HOME passed 22 of
-22 steps in 20 minutes (1,184 s) while a sign-off also loaded the machine, within the aim of 30
-minutes (`runs/release_1.1_signoff.rst`).
+and `make review-bad-inputs`, in which each must fail) and the hand-off GDS check's bad inputs. For
+release 1.2 it adds the patched model's tests, the ECO on the routed tile and the top's GDS with it,
+the equivalence of the ECO netlist with the patched RTL, lock, design and bench of both ECO
+configurations, and the ECO review's benches (`make eco-review-tests`, `make eco-review-bad-inputs`).
+Three steps run side by side on at most 8 cores: the top's sign-off bench, the flow's stages one after
+another, and the other checks one after another. Release 1.1's CI from an empty build folder on a clean clone of commit `56b8531` with an empty HOME
+passed 22 of 22 steps in 20 minutes (1,184 s), within the aim of 30 minutes
+(`runs/release_1.1_signoff.rst`); release 1.2's is in `runs/release_1.2_signoff.rst`.
 
-`make` builds every level from synthesis to its final database and views under `build/`, and
+`make` builds every level from synthesis to its final database and views under `build/`, release 1.1's
+first and then release 1.2's ECO (`make tile-eco`, `make tile-eco-final`, `make top-eco-gds`), and
 `make handoff` gathers the hand-off views of both levels under `build/handoff` (GDS with the tiles
 merged, LEF, SS, TT and FF Liberty, netlists, SPEF of each corner, SDC of both modes, and a manifest).
 `make views-of-record` copies the top's LEF and its SS and FF Liberty into `views/`, and the top's
-sign-off proves them equal to the ones just built. `make top-bumps` writes the bump feed points of the
-present outline into the top's sign-off configuration. `make signoff` rebuilds everything, runs
-`make handoff`, the sign-off command on the tile, then on the top, then the own checks
-(`make own-checks`: floorplan, utilization and spare cells, SLVT share, flow reports, flat timing with
-the ACS loops and the clock insertion and skew, the four-state reset simulations and the scan shift
-simulations on both levels' netlists, and the proofs). `make signoff SIGNOFF_ARGS=--record` renews
+sign-off proves them equal to the ones just built. `make eco-handoff` gathers release 1.2's views under
+`build/eco/handoff`, and `make eco-views-of-record` copies its top SS and FF Liberty into
+`views/release_1.2`. `make top-bumps` writes the bump feed points of the
+present outline into the top's sign-off configuration. `make signoff` rebuilds everything, runs `make handoff` and `make eco-handoff`, the sign-off command on
+the ECO tile (`signoff/gvd_tile_eco.toml`), then on the ECO top (`signoff/gvd_top_eco.toml`), then the
+own checks on the ECO layouts (`make own-checks-eco`: floorplan, utilization and spare cells, SLVT
+share, flow reports, flat timing with the ACS loops and the clock insertion and skew, the four-state
+reset simulations, which also read STATUS after reset, and the scan shift simulations on both levels'
+netlists, and the proofs on the patched RTL). `make signoff-base` signs off release 1.1's databases the
+same way, with `signoff/gvd_tile.toml`, `signoff/gvd_top.toml` and `make own-checks`. `make signoff SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. `make tile-breakdown` synthesizes the tile with every module kept, and
 `scripts/breakdown.py` gives cells, area, registers and power by unit from a flat netlist.
 
@@ -146,6 +160,21 @@ Only its SIGNOFF PASS counts as signed off.
 ## Open items
 
 Nothing is listed open in `signoff/pending`. These weaknesses are known and written down:
+
+- Release 1.2's ECO took both spare flops of two spare groups, so the farthest register from a free
+  spare flop is 30.3 um in the ECO tile (18.2 um in release 1.1). The floorplan check holds the
+  floorplan, which is release 1.1's, to 20 um; the next metal-only change near the south edge of the
+  tile has fewer flops within reach (run record `runs/release_1.2_eco.rst`).
+- The project's own equivalence run of the ECO netlist (`make tile-eco-equiv`) proves it equal to the
+  patched RTL only from a core reset; from any power-up state it ends with no answer. Sign-off's
+  `equiv` and `rtl` checks prove it without that.
+- A fabric reset that discards the answer of a STATUS read can clear the clipped flag without
+  reporting it (design review, row E2); a metal-only change cannot make the clear wait for the answer.
+- The flow-report check leaves every `spare_*` pin out of its unconstrained-pin count by name, so a
+  taken spare flop left without a clock would not show there. The ECO's count fell from 96 to 90, the
+  six taken flops, which sign-off's clock checks time.
+- The register-port proof pairs the flag's registers of its two copies with an assertion that closes
+  the induction (`flags_match`); that assertion has no bad input of its own.
 
 - The power goal of 40.0 mW a tile is met by 0.29 mW. The look-ahead (18.3 mW) and the register
   exchange (7.3 mW) switch at every advance by what they compute, and no further change of the RTL or
