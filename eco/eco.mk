@@ -88,3 +88,13 @@ build/eco/gvd_tile/reports/clipped_moves.txt: build/eco/gvd_tile/eco.odb flow/ti
 # The hints are those of the patched RTL's synthesis, whose registers the ECO netlist pairs with. The
 # run starts from a core reset: from any power-up state it found no relation between the registers.
 $(eval $(call netlist_equiv,tile-eco,gvd_tile,build/eco/gvd_tile/final.v,clk_core,,,$(gvd_tile_eco_RTL),build/eco/gvd_tile/synth/stages,gvd_tile_eco,rst_core_n))
+
+# PICTURE
+# The south edge of the ECO tile with the flag's cells and nets highlighted, for the run record.
+.PHONY: tile-eco-picture
+tile-eco-picture: build/eco/gvd_tile/eco.odb flow/tile/clipped_picture.tcl
+	awk '$$2 ~ /^spare_core_/ {print $$2}' build/eco/gvd_tile/reports/clipped_eco.txt > build/eco/gvd_tile/reports/clipped_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/eco/gvd_tile/final.def PICTURE_PNG=runs/gvd_tile_eco_south.png \
+	    PICTURE_RESOLUTION=0.08 PICTURE_CELLS=build/eco/gvd_tile/reports/clipped_cells.txt \
+	    openroad -gui -no_splash -threads 2 flow/tile/clipped_picture.tcl > build/eco/gvd_tile/logs/picture.log 2>&1 \
+	    || (tail -30 build/eco/gvd_tile/logs/picture.log; exit 1)

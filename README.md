@@ -76,10 +76,10 @@ databases, which the same checkout still builds. Before and after, from the rele
 | Tile die, utilization | 14,345 um2, 66.5% | 12,135 um2, 66.5% | 12,135 um2, 66.5% |
 | Top die, utilization | 133,355 um2, 62.3% | 114,239 um2, 62.4% | 114,239 um2, 62.4% |
 | Tile setup / hold | +23.9 / +15.4 ps | +37.9 / +15.5 ps | +37.9 / +12.3 ps |
-| Top setup / hold | +84.4 / +9.5 ps | +75.5 ps / +9.2 ps | from the release's sign-off run |
+| Top setup / hold | +84.4 / +9.5 ps | +75.5 ps / +9.2 ps | +76.2 / +9.2 ps |
 | ACS loop, flat | +30.3 ps | +51.9 ps | +51.9 ps |
 | Insertion, skew across | 577.8, 38.3 ps | 537.9 ps, 39.1 ps | 541.3 ps, 42.5 ps |
-| Power, tile / top | 46.41 / 437.2 mW (est.) | 39.71 / 383.3 mW (est.) | 39.73 mW / from the release's sign-off run |
+| Power, tile / top | 46.41 / 437.2 mW (est.) | 39.71 / 383.3 mW (est.) | 39.73 / 383.4 mW (est.) |
 | Scan chain 5 of a tile | 491 | 491 | 497 |
 
 To build a release, clone the repository, check out the release's commit, and run `make` (everything)
@@ -130,9 +130,11 @@ release 1.2 it adds the patched model's tests, the ECO on the routed tile and th
 the equivalence of the ECO netlist with the patched RTL, lock, design and bench of both ECO
 configurations, and the ECO review's benches (`make eco-review-tests`, `make eco-review-bad-inputs`).
 Three steps run side by side on at most 8 cores: the top's sign-off bench, the flow's stages one after
-another, and the other checks one after another. Release 1.1's CI from an empty build folder on a clean clone of commit `56b8531` with an empty HOME
-passed 22 of 22 steps in 20 minutes (1,184 s), within the aim of 30 minutes
-(`runs/release_1.1_signoff.rst`); release 1.2's is in `runs/release_1.2_signoff.rst`.
+another, and the other checks one after another. From an empty build folder on a clean clone of release 1.2's commit `a38ae30` with an empty HOME, CI
+passed 28 of 28 steps in 37 minutes (2,207 s from the first step's start to the last one's end), over
+the aim of 30 minutes, while the release's fresh-clone sign-off loaded the same machine; the flow's lane
+(tile, top and ECO, 1,109 s) and the top's bench (851 s) set it (`runs/release_1.2_signoff.rst`).
+Release 1.1's CI passed 22 of 22 in 20 minutes under a lighter load.
 
 `make` builds every level from synthesis to its final database and views under `build/`, release 1.1's
 first and then release 1.2's ECO (`make tile-eco`, `make tile-eco-final`, `make top-eco-gds`), and
@@ -173,6 +175,13 @@ Nothing is listed open in `signoff/pending`. These weaknesses are known and writ
 - The flow-report check leaves every `spare_*` pin out of its unconstrained-pin count by name, so a
   taken spare flop left without a clock would not show there. The ECO's count fell from 96 to 90, the
   six taken flops, which sign-off's clock checks time.
+- CI took 37 minutes at release 1.2's commit, over the aim of 30, with a sign-off running beside it;
+  it has not been timed on an idle machine.
+- The patched top bench draws simulator warnings on three `foreach` loops; it passes in the simulator
+  and in sign-off. At the top, whether a saturation meets a read's access-cycle edge depends on the
+  clock phases, so those exact cycles are checked only by the tile bench.
+- The flag logic's mutant `lms_edge <= advance` (the fill term dropped) would survive if drawn: no
+  estimate saturates during the fill, since the LMS history is all zeros then.
 - The register-port proof pairs the flag's registers of its two copies with an assertion that closes
   the induction (`flags_match`); that assertion has no bad input of its own.
 
