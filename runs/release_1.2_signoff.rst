@@ -41,20 +41,28 @@ Fresh clone of commit a38ae30
 flow), the ECO, both hand-offs, then signed off::
 
     SIGNOFF PASS gvd_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
-    TOP_MAKE_SIGNOFF
+    SIGNOFF PASS gvd_top_eco: 31 passed; not applicable: antenna, faults, record
 
 The tile's mutant draw on the patched RTL caught every mutant (no survivor listed), with the
 ``limits`` run that drives every coefficient past both limits. Own checks on the ECO layouts
-(``make own-checks-eco``): OWN_CHECKS_RESULT.
+(``make own-checks-eco``) all passed: floorplan 24 of 24 items (tile) and 36 of 36 (top), SLVT 16.5% and
+3.9%, flow reports, flat timing 6 of 6 (tile) and 32 of 32 (top, the ACS loop in all eight tiles),
+the four-state reset runs on RTL and netlists with STATUS read known after reset, the scan shift of 8
+tile chains of up to 497 flops and 72 top chains of up to 988, and the four proofs on the patched RTL
+with their bad inputs failing. The whole target ran in 131.7 minutes and ended with exit 0, and the
+record it wrote equals the committed one.
 
 ``signoff run --release`` on each ECO configuration in the same clone::
 
     SIGNOFF PASS gvd_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
-    TOP_RELEASE
+    SIGNOFF PASS gvd_top_eco: 32 passed; not applicable: antenna, faults
 
 The tile's release run compared the lock, the record (16 of 16 figures within 2%) and the goals (9
 of 9: no cell added, moved or resized, 23 nets rerouted against 250, 50,317 synthesized cells, 39.73
-mW, 12,135 um2).
+mW, 12,135 um2). The top's compared the lock, the views of record (3 of 3: release 1.1's LEF and
+release 1.2's SS and FF models), the frozen netlist, the ECO tile's run (levels), the record (17 of
+17) and the goals (6 of 6). It ran beside the clone's own checks and took 79 minutes, most of it the
+DRC deck (234 of 1,170 windows, sign-off's own sampling).
 
 Before and after
 ================

@@ -42,3 +42,18 @@ gvd_top,setup_slack_ns,0.075523
 gvd_top,synth_cells,20773
 gvd_top,timed_endpoints,43744
 gvd_top,wire_length_um,442162
+gvd_top_eco,bench_cycles,9460
+gvd_top_eco,bench_port_bits_per_cycle,8
+gvd_top_eco,cell_area_um2,5155.34
+gvd_top_eco,core_area_um2,112644
+gvd_top_eco,die_area_um2,114239
+gvd_top_eco,excepted_endpoints,1504
+gvd_top_eco,exceptions,49
+gvd_top_eco,hold_slack_ns,0.009244
+gvd_top_eco,max_delays_ns,0.889
+gvd_top_eco,period_ns,0.889
+gvd_top_eco,power_mw,383.412
+gvd_top_eco,setup_slack_ns,0.076164
+gvd_top_eco,synth_cells,20773
+gvd_top_eco,timed_endpoints,43744
+gvd_top_eco,wire_length_um,442162

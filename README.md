@@ -60,7 +60,7 @@ A release is named by its commit: the checkout holds no tags. Each builds from i
 |---|---|---|---|---|
 | 1.0 | `3df968d` | first release | SIGNOFF PASS, tile 26 and top 29 passed | SIGNOFF PASS, tile 28 and top 31 passed |
 | 1.1 | `4973ee1` | tile area and power recovery | SIGNOFF PASS, tile 27 and top 30 passed | SIGNOFF PASS, tile 28 and top 31 passed (lock, record, views of record and goals compared) |
-| 1.2 | the commit that adds this row | clipped flag in STATUS, by a metal-only ECO on 1.1's tile | run on the release's fresh clone; verdicts in `runs/release_1.2_signoff.rst` | run on the release's fresh clone |
+| 1.2 | `a38ae30` | clipped flag in STATUS, by a metal-only ECO on 1.1's tile | SIGNOFF PASS, ECO tile 28 and ECO top 31 passed, own checks passed | SIGNOFF PASS, ECO tile 29 and ECO top 32 passed (lock, record, views of record, frozen and goals compared) |
 
 Release 1.0's records are `runs/closure_signoff.rst` and `runs/release_1.0_signoff.txt`, release 1.1's
 `runs/release_1.1_signoff.rst`, and release 1.2's `runs/release_1.2_eco.rst` (the ECO) and
