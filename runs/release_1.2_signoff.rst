@@ -49,8 +49,10 @@ The tile's mutant draw on the patched RTL caught every mutant (no survivor liste
 3.9%, flow reports, flat timing 6 of 6 (tile) and 32 of 32 (top, the ACS loop in all eight tiles),
 the four-state reset runs on RTL and netlists with STATUS read known after reset, the scan shift of 8
 tile chains of up to 497 flops and 72 top chains of up to 988, and the four proofs on the patched RTL
-with their bad inputs failing. The whole target ran in 131.7 minutes and ended with exit 0, and the
-record it wrote equals the committed one.
+with their bad inputs failing. The whole target ran in 131.7 minutes and ended with exit 0. Commit
+a38ae30 held the ECO tile's record rows, which the run left unchanged, and none yet for the ECO top;
+the run wrote those, equal to the working build's, and the top's release run compared with them.
+They are committed after the release (``runs/signoff.csv``).
 
 ``signoff run --release`` on each ECO configuration in the same clone::
 
