@@ -15,10 +15,6 @@ include signoff.mk
 include tests/proofs/proofs.mk
 include flow/common/handoff.mk
 include tests/review/review.mk
-include eco/eco.mk
-include eco/checks.mk
-include eco/handoff.mk
-include eco/review/review.mk
 
 .PHONY: all clean-tile
 all: $(ALL_LEVELS)

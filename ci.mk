@@ -191,11 +191,10 @@ CI_EQUIV_THREADS ?= 2
 SIGNOFF_CHECKS_TILE := lock,design,bench,mutants,coverage
 SIGNOFF_CHECKS_TOP := lock,design,bench,coverage,mutants
 
-FLOW_STEPS := flow_tile_place flow_tile flow_top_place flow_top flow_eco
+FLOW_STEPS := flow_tile_place flow_tile flow_top_place flow_top
 CHECK_STEPS := model bench_tile proofs review handoff_bad_inputs \
     early_tile floorplan_check_tile slvt_check_tile flow_report_tile equiv_tile bad_inputs_tile \
-    early_top floorplan_check_top slvt_check_top flow_report_top equiv_top bad_inputs_top \
-    model_eco bench_tile_eco bench_top_eco equiv_tile_eco eco_review
+    early_top floorplan_check_top slvt_check_top flow_report_top equiv_top bad_inputs_top
 CI_STEPS := bench_top $(FLOW_STEPS) $(CHECK_STEPS)
 
 # Each step's own make runs one job at a time, so that it takes no slot from the other two lanes.
@@ -224,17 +223,6 @@ ci_proofs := $(STEP_MAKE) proofs
 ci_review := $(STEP_MAKE) review-tests review-bad-inputs
 ci_handoff_bad_inputs := $(STEP_MAKE) handoff-bad-inputs
 
-# Release 1.2: the ECO on the routed tile with the top's GDS, the equivalence of its netlist with the
-# patched RTL, the ECO configurations' lock, design and bench, and the ECO review's benches.
-ci_flow_eco := $(FLOW_MAKE) tile-eco-final top-eco-gds
-ci_model_eco = $(STEP_MAKE) eco-sources && cd $(ECO_SRC)/model && python3 -m pytest -q -p no:cacheprovider
-ci_bench_tile_eco := $(STEP_MAKE) eco-sources && signoff run signoff/gvd_tile_eco.toml -j $(SIGNOFF_CORES) \
-    --only lock,design,bench --out build/checks/signoff/gvd_tile_eco.bench
-ci_bench_top_eco := $(STEP_MAKE) eco-sources && signoff run signoff/gvd_top_eco.toml -j $(SIGNOFF_CORES) \
-    --only lock,design,bench --out build/checks/signoff/gvd_top_eco.bench
-ci_equiv_tile_eco := $(STEP_MAKE) tile-eco-equiv EQUIV_THREADS=$(CI_EQUIV_THREADS)
-ci_eco_review := $(STEP_MAKE) eco-review-tests eco-review-bad-inputs
-
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	rm -rf $(CI_DIR)
@@ -250,8 +238,6 @@ ci-early_tile: ci-flow_tile_place
 ci-floorplan_check_tile ci-slvt_check_tile ci-flow_report_tile ci-equiv_tile ci-bad_inputs_tile: ci-flow_tile
 ci-early_top: ci-flow_top_place
 ci-floorplan_check_top ci-slvt_check_top ci-flow_report_top ci-equiv_top ci-bad_inputs_top: ci-flow_top
-ci-flow_eco: ci-flow_top
-ci-equiv_tile_eco ci-eco_review: ci-flow_eco
 
 # The checks also wait for the one before them in CHECK_STEPS.
 previous_check :=

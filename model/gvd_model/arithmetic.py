@@ -47,8 +47,13 @@ def estimate_from_sum(partial):
     return saturate(partial >> 4, SAMPLE_MIN, SAMPLE_MAX)
 
 
-def pair_estimate(pair, history, isi, fext, taps):
-    """Estimate of one pair from a symbol history.
+def estimate_saturates(partial):
+    """The sum S, rounding constant included, lies outside the range that rounds to a sample."""
+    return not 16 * SAMPLE_MIN <= partial <= 16 * SAMPLE_MAX + 15
+
+
+def pair_sum(pair, history, isi, fext, taps):
+    """Sum S of one pair's estimate in units of 1/16 LSB, with the rounding constant.
 
     history[lag][q] is the level of pair q at lag 2, 3, ... (history[0] is lag 2).
     fext[p][q][t] is the tap of aggressor q at lag 2 + t.
@@ -60,7 +65,12 @@ def pair_estimate(pair, history, isi, fext, taps):
         for aggressor in range(4):
             if aggressor != pair:
                 total += row[aggressor][tap] * levels[aggressor]
-    return estimate(total)
+    return total + ROUNDING
+
+
+def pair_estimate(pair, history, isi, fext, taps):
+    """Estimate of one pair from a symbol history (see pair_sum)."""
+    return estimate_from_sum(pair_sum(pair, history, isi, fext, taps))
 
 
 # ONE-DIMENSIONAL DECISIONS

@@ -5,7 +5,7 @@ from operator import mul
 
 from .arithmetic import (
     CORRECTED_MIN, COEFF_MIN, COEFF_MAX, DECISION_TABLE, LEVEL_STEP, METRIC_MODULUS,
-    ROUNDING, SAMPLE_MIN, SAMPLE_MAX, pair_estimate, sign, to_signed,
+    ROUNDING, SAMPLE_MIN, SAMPLE_MAX, estimate_saturates, pair_estimate, pair_sum, sign, to_signed,
 )
 from .channel import unpack_sample
 from .trellis import (
@@ -57,6 +57,11 @@ class TileModel:
     decided point is 0, and at advance 1 every survivor takes the metrics and decided points of a
     corrected sample of 0 on all pairs. Symbol n is estimated with the coefficients present during
     advance n - 1.
+
+    STATUS bit 1 (clipped) takes two edges. clip_event registers a saturated LMS estimate at an
+    LMS edge, and clipped takes it one edge later. A STATUS read clears clipped at the edge that
+    ends its access cycle unless clip_event is set, so a saturation registered at the edge that
+    begins or ends the access cycle is returned by the next read.
     """
 
     metric_modulus = METRIC_MODULUS
@@ -93,6 +98,9 @@ class TileModel:
         self.y = ZERO_POINT
         self.error_signs = [0] * 4
         self.symbol_signs = [[0] * 4 for _ in range(self.taps)]
+
+        self.clip_event = 0
+        self.clipped = 0
 
         self.dec_valid = 0
         self.request = (0, 0, 0, 0)
@@ -166,6 +174,11 @@ class TileModel:
             status, rdata, target = 0, 0, None
 
         advance = self.i_valid
+        clipping = bool(advance) and self.o_valid and self._lms_clipping()
+        read_status = valid and not write and address == ADDR_STATUS
+        self.clipped = int((self.clipped and not read_status) or self.clip_event)
+        self.clip_event = int(clipping)
+
         if advance:
             self._advance(unpack_sample(self.i_data))
         self.dec_valid = int(bool(advance) and self.o_valid)
@@ -202,7 +215,7 @@ class TileModel:
         if address == ADDR_STATUS:
             if write:
                 return STATUS_ADDRESS_ERROR, 0, None
-            return STATUS_OK, self.o_valid, None
+            return STATUS_OK, self.o_valid | self.clipped << 1, None
 
         if ADDR_ISI <= address < ADDR_ISI + 4:
             target = ("isi", address - ADDR_ISI)
@@ -371,6 +384,11 @@ class TileModel:
             error_signs.append(sign(error))
         symbol_signs = [[sign(level) for level in point] for point in lags]
         return error_signs, symbol_signs
+
+    def _lms_clipping(self):
+        """The LMS estimate of any pair saturates in this advance, adapting or not."""
+        lags = self.history[1:1 + self.taps]
+        return any(estimate_saturates(pair_sum(pair, lags, self.isi, self.fext, self.taps)) for pair in range(4))
 
     def _lms_update(self):
         """Coefficients after this advance's update, or None when nothing changes."""

@@ -1,4 +1,4 @@
-// Power-up of the patched tile from unknown state, with a one-cycle reset and a STATUS read at once after it.
+// Power-up of the tile from unknown state, with a one-cycle reset and a STATUS read at once after it.
 `timescale 1ns/1ps
 
 module clipped_unreset_tb;
