@@ -78,9 +78,9 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[71]}]
 # RESET PINS
 # Both resets are asynchronous at their pins and enter through two-flop synchronizers. The bound keeps
 # the wire from the pin to the first stage short, and hold has no meaning for an unrelated edge.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells {u_reset_ctrl.u_core_sync.capture_n*}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells {u_reset_ctrl.u_core_sync.capture_n*}]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_cells {u_reset_ctrl.u_core_sync.capture_n*}]
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_fabric_n] -to [get_cells {u_reset_ctrl.u_fabric_sync.capture_n*}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_fabric_n] -to [get_cells {u_reset_ctrl.u_fabric_sync.capture_n*}]
 set_false_path -hold -from [get_ports rst_fabric_n] -to [get_cells {u_reset_ctrl.u_fabric_sync.capture_n*}]
 
 # CLOCK DOMAIN CROSSINGS
@@ -90,34 +90,34 @@ set_false_path -hold -from [get_ports rst_fabric_n] -to [get_cells {u_reset_ctrl
 # and its hold check is removed because the two edges have no fixed phase.
 
 # Reset of each domain into the other, and the return paths that clear the sending ends.
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_core_sync.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_core_to_fabric.capture_n*}]
+set_max_delay 800 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_core_sync.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_core_to_fabric.capture_n*}]
 set_false_path -hold -from [get_cells {u_reset_ctrl.u_core_sync.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_core_to_fabric.capture_n*}]
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_fabric_sync.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_fabric_to_core.capture_n*}]
+set_max_delay 800 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_fabric_sync.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_fabric_to_core.capture_n*}]
 set_false_path -hold -from [get_cells {u_reset_ctrl.u_fabric_sync.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_fabric_to_core.capture_n*}]
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_core_to_fabric.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_core_return.capture_n*}]
+set_max_delay 800 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_core_to_fabric.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_core_return.capture_n*}]
 set_false_path -hold -from [get_cells {u_reset_ctrl.u_core_to_fabric.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_core_return.capture_n*}]
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_fabric_to_core.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_fabric_return.capture_n*}]
+set_max_delay 800 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_fabric_to_core.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_fabric_return.capture_n*}]
 set_false_path -hold -from [get_cells {u_reset_ctrl.u_fabric_to_core.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_fabric_return.capture_n*}]
 
 # FIFO word pointers in Gray code: one bit changes per step, so a bound below the source period keeps
 # the synchronized value one of two neighbours.
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_fifo*.write_gray*}] -to [get_cells {u_fifo*.u_write_pointer_sync.capture*}]
+set_max_delay 800 -ignore_clock_latency -from [get_cells {u_fifo*.write_gray*}] -to [get_cells {u_fifo*.u_write_pointer_sync.capture*}]
 set_false_path -hold -from [get_cells {u_fifo*.write_gray*}] -to [get_cells {u_fifo*.u_write_pointer_sync.capture*}]
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_fifo*.read_gray*}] -to [get_cells {u_fifo*.u_read_pointer_sync.capture*}]
+set_max_delay 800 -ignore_clock_latency -from [get_cells {u_fifo*.read_gray*}] -to [get_cells {u_fifo*.u_read_pointer_sync.capture*}]
 set_false_path -hold -from [get_cells {u_fifo*.read_gray*}] -to [get_cells {u_fifo*.u_read_pointer_sync.capture*}]
 
 # Configuration request and acknowledge toggles, one of each per agent.
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_cfg_handler.request_toggle*}] -to [get_cells {u_agent*.u_request_sync.capture*}]
+set_max_delay 800 -ignore_clock_latency -from [get_cells {u_cfg_handler.request_toggle*}] -to [get_cells {u_agent*.u_request_sync.capture*}]
 set_false_path -hold -from [get_cells {u_cfg_handler.request_toggle*}] -to [get_cells {u_agent*.u_request_sync.capture*}]
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_agent*.acknowledge_toggle*}] -to [get_cells {u_cfg_handler.u_acknowledge_sync.capture*}]
+set_max_delay 800 -ignore_clock_latency -from [get_cells {u_agent*.acknowledge_toggle*}] -to [get_cells {u_cfg_handler.u_acknowledge_sync.capture*}]
 set_false_path -hold -from [get_cells {u_agent*.acknowledge_toggle*}] -to [get_cells {u_cfg_handler.u_acknowledge_sync.capture*}]
 
 # The broadcast request word is held from before its toggle until the acknowledgement, so an agent
 # loads it at least two core edges after it settled.
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_cfg_handler.request_word*}] -to [get_cells {u_agent*.held_*}]
+set_max_delay 800 -ignore_clock_latency -from [get_cells {u_cfg_handler.request_word*}] -to [get_cells {u_agent*.held_*}]
 set_false_path -hold -from [get_cells {u_cfg_handler.request_word*}] -to [get_cells {u_agent*.held_*}]
 
 # An agent's response word is held from before its acknowledge toggle until its next request, so the
 # handler loads it at least two fabric edges after it settled.
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_agent*.response_*}] -to [get_cells {u_cfg_handler.cfg_out_data*}]
+set_max_delay 800 -ignore_clock_latency -from [get_cells {u_agent*.response_*}] -to [get_cells {u_cfg_handler.cfg_out_data*}]
 set_false_path -hold -from [get_cells {u_agent*.response_*}] -to [get_cells {u_cfg_handler.cfg_out_data*}]

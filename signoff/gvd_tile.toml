@@ -38,18 +38,16 @@ synth = "build/gvd_tile/synth.v"
 def = "build/gvd_tile/final.def"
 gds = "build/gvd_tile/final.gds"
 
-# Release 1.1 recovers cells and power at the same function and clock (plan, section Size and the
-# sizing parameter): a fifth fewer synthesized cells than release 1.0's 63,784, and the power at TT on
-# the workload from 46.41 mW to 40 mW.
-[[goal]]
-figure = "synth_cells"
-max = 51000
-
+# The 1.25 GHz grade of release 2.0 (plan, section The 1.25 GHz grade): 4.6 pJ a decoded bit at TT on
+# the workload, and an outline at most 5% over release 1.1's 12,136 um2, inside the limit's 14,444.
 [[goal]]
 figure = "power_mw"
-max = 40.0
+max = 46.0
 
-# The outline of release 1.1 at 66% from its cell area (88.128 x 137.700 um), below the limit's 14,444.
 [[goal]]
 figure = "die_area_um2"
-max = 12136.0
+max = 12740.0
+
+[[goal]]
+figure = "bench_port_bits_per_cycle"
+min = 8.0

@@ -379,8 +379,12 @@ built = "build/handoff/gvd_top/gvd_top_ss.lib"
 committed = "views/gvd_top_ff.lib"
 built = "build/handoff/gvd_top/gvd_top_ff.lib"
 
-# The outline of release 1.1 at 62% and 1.3:1 from the areas of its tiles, SRAMs and own cells
-# (385.344 x 296.460 um), below the limit's 133,700.
+# The 1.25 GHz grade of release 2.0: an outline at most 5% over release 1.1's 114,240 um2, inside the
+# limit's 133,700, and the full rate of every port.
 [[goal]]
 figure = "die_area_um2"
-max = 114240.0
+max = 119950.0
+
+[[goal]]
+figure = "bench_port_bits_per_cycle"
+min = 8.0

@@ -384,7 +384,7 @@ def match_delivered(segments, delivered):
     return placed
 
 
-def classify_words(words, take_ns, core_period_ns=0.889, sync_min_ns=0.889, sync_max_ns=8.0,
+def classify_words(words, take_ns, core_period_ns=0.800, sync_min_ns=0.800, sync_max_ns=8.0,
                    refill_ns=20.0, capacity=FIFO_WORDS):
     """Judge each word of one segment as 'kept', 'dropped' or 'either'.
 

@@ -224,13 +224,13 @@ def test_ready_low_from_empty_keeps_65_words():
 
 def test_ready_high_keeps_every_word():
     words = [Word(i, 8 * i, 8 * i + 7) for i in range(400)]
-    takes = [(8 * i + 7) * 0.889 + 15.0 for i in range(400)]
+    takes = [(8 * i + 7) * 0.800 + 15.0 for i in range(400)]
     assert set(classify_words(words, takes)) == {"kept"}
 
 
 def test_words_near_the_release_of_ready_are_either():
     words = [Word(i, 8 * i, 8 * i + 7) for i in range(120)]
-    release = 70 * 8 * 0.889
+    release = 70 * 8 * 0.800
     takes = [release + 5.0 * i for i in range(60)]
     verdicts = classify_words(words, takes)
     assert verdicts[:65] == ["kept"] * 65

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module reset_check_tile_tb;
 
-  localparam real PERIOD = 0.889;
+  localparam real PERIOD = 0.800;
   localparam int RESET_CYCLES = 8;
   localparam int RUN_CYCLES = 64;
   localparam int READ_CYCLE = RESET_CYCLES + 2;

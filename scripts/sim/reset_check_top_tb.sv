@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module reset_check_top_tb;
 
-  localparam real CORE_PERIOD = 0.889;
+  localparam real CORE_PERIOD = 0.800;
   localparam real FABRIC_PERIOD = 2.5;
   localparam int RESET_CYCLES = 16;      // clk_fabric cycles with both resets low
   localparam int SETTLE_CYCLES = 8;      // for the synchronizers and the registered distribution

@@ -3,7 +3,7 @@
 
 module clipped_fabric_reset_tb;
 
-  localparam real CORE_PERIOD = 0.889;
+  localparam real CORE_PERIOD = 0.800;
   localparam real FABRIC_PERIOD = 2.5;
   localparam int MAX_REPORTS = 10;
 

@@ -37,8 +37,8 @@ endmodule
 module reset_stress_tb;
 
   localparam int PORTS = 8;
-  localparam real CORE_PERIOD = 0.889;
-  localparam real CROSSING_BOUND = 0.889;      // the constraints' bound on every crossing path
+  localparam real CORE_PERIOD = 0.800;
+  localparam real CROSSING_BOUND = 0.800;      // the constraints' bound on every crossing path
   localparam int RESETS = 30;
   localparam int MAX_REPORTS = 30;
   localparam logic [1:0] STATUS_OK = 2'b00;
