@@ -1534,13 +1534,12 @@ Release 1.2
 
 Release 1.2 adds STATUS bit 1, the clipped flag, for bring-up of the
 adaptation (Guangxi-VD interface, section The clipped flag). Release
-1.1's layout is frozen, so the change is made as a late change on a block
-whose base layers are fixed: a script on release 1.1's routed and filled
-tile takes spare cells and changes only wires and vias. The RTL, bench,
-model and case changes are patches in ``eco/``, which make applies to a
-copy of the frozen sources under ``build/eco/src``. Release 1.1's own
-sources, flow and constraints stay as they are, so make still builds its
-databases first.
+1.1's layout was frozen, so release 1.2 made the change as a late change
+on a block whose base layers are fixed: a script on release 1.1's routed
+and filled tile took spare cells and changed only wires and vias. The
+RTL, bench, model and case changes were patches applied to a copy of
+release 1.1's sources. That release builds from its own commit. From
+release 2.0 on the flag is part of the RTL, model and benches.
 
 Function
 ~~~~~~~~
@@ -1608,6 +1607,200 @@ ECO plan
 The top keeps its database, since the tile keeps its pins and LEF. The
 ECO tile's GDS and timing views go into the top's timing, hand-off views
 and GDS merge.
+
+The 1.25 GHz grade
+------------------
+
+Release 2.0 is a faster grade of the same block: ``clk_core`` at 800 ps
+(1.25 GHz) at SS, 0.63 V, 100 C, so that each port decodes 10 Gb/s.
+Every port behaves as in release 1.2 in every cycle, the clipped flag
+included. Latency stays 20 cycles in the tile and 24 + *d* at the top.
+Uncertainty, OCV, the fabric clock, scan shift and the port budgets at
+the top's pins are unchanged. The longest bound on a crossing becomes
+800 ps. The grade's own goals are a tile power of at most 46.0 mW at TT
+on the workload (4.6 pJ a decoded bit), a tile die of at most 12,740 µm²
+and a top die of at most 119,950 µm² (5% over release 1.1's outlines),
+and 8 bits a cycle a port.
+
+Release 1.2's layout at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.2's routed tile and top at 800 ps with their
+extracted parasitics (run record Release 1.2's layout at 800 ps). The
+tile misses setup by 51.1 ps in sign-off, with 1,125 of 7,892 endpoints
+failing, and the flat timing gives the ACS loop -37.1 ps in all eight
+instances. Hold holds at FF (+12.3 ps). The classes of failing
+endpoints at SS in the functional mode are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Class
+     - Worst, ps
+     - Path
+   * - Candidate metrics (stage B)
+     - -51.1
+     - look-ahead's sample copy to ``candidate_metric``
+   * - LMS sums
+     - -46.6
+     - coefficient to the error sign
+   * - Look-ahead (stage L)
+     - -44.8
+     - ``point_decision`` to ``corrected``
+   * - Coefficients and register port
+     - -40.1
+     - ``rst_core_n`` pin to the coefficient and read-data registers
+   * - ACS loop
+     - -30.3 (flat -37.1)
+     - ``metric_decision`` to ``metric``
+   * - Clock-gate enables
+     - -22.5
+     - ``rst_core_n`` pin to the gates' enables
+   * - Survivor memory, output stage
+     - -19.5
+     - ``metric`` to ``newest``
+   * - Scan output in the functional mode
+     - +4.2
+     - last flop of chain 1 to ``scan_out[1]``
+
+At the top, release 1.2's layout misses at SS on one endpoint, a scan
+input of tile 5 in the functional mode (``scan_in[43]``, -12.8 ps), whose
+token budget of 50 ps leaves the route from the south edge to the north
+row inside the period. The tile's timing view states a shortest period of
+860.5 ps, so all eight instances fail the 800 ps clock by 60.5 ps. Every
+other class meets: decision outputs +110.4 ps, a tile's decisions into
+its feeder +13.6 ps, the feeders' deskew lines +8.8 ps, the agents
++24.1 ps, the configuration handler +30.2 ps and the FIFOs' write sides
++57.8 ps. Hold holds at FF with +9.2 ps.
+
+Budgets and the change that closes them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each class needs 20 to 60 ps. Release 1.1 synthesized for area at 889
+ps and repaired with SLVT held to 16.5% of the tile's cells, so the
+logic has room in its cell choice that the RTL does not need to give.
+We change the implementation, not the RTL:
+
+* Synthesis targets 800 ps with the same script, effort and goal. It
+  maps the carry chains of the look-ahead, the candidate metrics and the
+  ACS compare into faster structures and sizes the fan-out of the
+  decision registers. The estimate met 800 ps with 53,406 cells,
+  against 50,317 for the same RTL at 889 ps (+6.1%).
+* Repair takes SLVT where it gains, within the flow's own bar of 33%
+  of the cells, which leaves 2 points below the specification's 35%.
+* The floorplan follows the new cell area at 66%, and the top's outline
+  follows the tile at 62% and 1.3:1 (section Sizes).
+* The clock tree and the floorplan of the loop stay as they are. Useful
+  skew is not used.
+
+No logic moves across a register, so the ports, the resets, the fill,
+the flag's cycle, the clock gating and the scan chains see exactly
+release 1.2's RTL. The RTL of the grade is release 1.2's with the flag
+written in, and it freezes with the first pass at both levels.
+
+The first full pass at both levels met 800 ps in the flow (tile +23.2 ps
+setup and +15.9 ps hold, top +45.8 ps and +10.3 ps) and in the flat
+timing (ACS loop +30.1 ps in all eight instances, register to register
++23.1 ps, hold +10.3 ps), run record The 1.25 GHz grade. Should a class
+still miss in sign-off, the order of the next attempts is the ACS
+structure (a copy of the decision register for each group of
+exchange muxes, so that the select fan-out of each copy is a quarter),
+then the placement of the loop, then the clock.
+
+Tile port budgets at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile input leaves a top register in the strip beside the tile's pins.
+Its delay outside the tile is that register's clock to output (about 65
+ps at SS for the LVT scan flop), its route of up to 20 µm to the tile's
+pin with one buffer (about 50 ps), and the skew between the top's
+registers and the tile's (45.7 ps across the hierarchy in the first
+pass, against 120 ps allowed). That is about 160 ps and does not depend
+on the period, so the input budget stays 240 ps, which leaves 800 - 27 -
+240 = 533 ps inside the tile.
+
+A tile output may cross up to four tile widths of strip (about 360 µm)
+to the top's next register. Release 1.2's top at 800 ps meets every path
+from a tile output to its next register, the tightest with 13.6 ps to
+spare (tile 3's decisions into its feeder), with the tile's own clock to
+output in the path. So the output budget stays 500 ps,
+which leaves 800 - 27 - 500 = 273 ps inside the tile for its own clock to
+output and route to the pin. Release 1.2's tile used at most 221 ps of
+it (``dat_byte[4]``, +52.3 ps). In shift the scan ports keep 2.5 ns.
+
+Expected cost against the goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass read 46.47 mW for the tile at TT on the workload in
+sign-off's power check, against the goal of 46.0 mW and release 1.2's
+39.73 mW at 1.125 GHz. The clock alone takes 1.2's figure to 44.1 mW;
+the rest comes from 6.1% more cells and faster ones (28.7% of the cells
+in SLVT, against 16.5%). Leakage is 0.19 mW, so the Vt share costs
+little power. Repair buffers draw 5.2 mW and the flops 10.1 mW. Placement
+and repair therefore price power at twice their default weight and give
+the slack beyond the setup margin of 20 ps to power, which the first
+pass left at +27.7 ps in sign-off. We expect 1 to 2 mW back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.2
+     - First pass of the grade
+     - Goal or limit
+   * - Tile cells, synthesized
+     - 50,317
+     - 53,406
+     -
+   * - Tile cell area, routed
+     - 7,915 µm²
+     - 8,236 µm²
+     -
+   * - Tile die
+     - 12,135 µm²
+     - 12,567 µm²
+     - 12,740 µm²
+   * - Top die
+     - 114,239 µm²
+     - 117,594 µm²
+     - 119,950 µm²
+   * - SLVT share, tile
+     - 16.5%
+     - 28.7%
+     - 35%
+   * - Tile power, TT, workload
+     - 39.73 mW
+     - 46.47 mW
+     - 46.0 mW
+
+Hold at FF, IR drop, decisions and the FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold. The faster cells make the short paths at FF faster too. The tile
+  keeps its repair margin of 15 ps for hold, since flat timing reads
+  hold inside a block 4 to 6 ps worse than the block alone. The first
+  pass held +15.5 ps in the tile's sign-off and +10.3 ps flat.
+* IR drop. The top's drop scales with its current. Release 1.1's top
+  read 1.97% on VDD at 383 mW (estimate). At about 440 mW for the grade
+  (eight tiles at 46 mW and the top's own logic and SRAMs) the same grid
+  would read about 2.26%, over the top's share of 2.25%. The bump pitch
+  therefore goes from 50 to 40 µm if the first pass reads over 2.1%,
+  which feeds each rail at 1.56 times as many points. The tile's share
+  of 0.75% holds with room (0.38% at 39.7 mW).
+* Decisions. ``dec_*`` have 800 - 27 - 400 = 373 ps from the feeder's
+  output register to the pin. Release 1.2's top at 800 ps meets them with
+  +110.4 ps.
+* FIFO. The write side fills 1.25 G / 8 = 156.25 M words/s and the read
+  side drains 200 M words/s, 28% more (42% more at 1.125 GHz). The
+  pointer synchronizers are bounded at 800 ps. The sustained workload
+  of the top bench measures the throughput at the grade's period.
+* Top channel. Release 1.1's top and the first pass of the grade left
+  gcell edges over capacity at the west end of the channel between the
+  tile rows and where the west strip meets the south strip. The grade's
+  top widens the channel from 2.16 to 3.24 µm and keeps each outer strip
+  at least 9.18 µm tall, so that detailed routing starts with none.
 
 Verification plan
 =================
