@@ -138,10 +138,11 @@ reset-check-top-netlist: $(CELL_MODELS)
 	    || { grep -v warning $(SIM_DIR)/reset_top_netlist.log | tail -20; exit 1; }
 	@grep "RESET CHECK PASS" $(SIM_DIR)/reset_top_netlist.log
 
+# TILE_LENGTHS shifts against another chain description than the DEF's, for a bad input.
 scan-check-tile: $(CELL_MODELS)
 	python3 scripts/chain_lengths.py gvd_tile $(SIM_DIR)/gvd_tile.lengths --def $(TILE_FINAL_DEF) --lef $(CHECK_LEFS)
 	printf '%s\n' $(CELL_MODELS) $(TILE_NETLIST) scripts/sim/scan_shift_tile_tb.sv > $(SIM_DIR)/scan_tile.f
-	$(call simulate_netlist,$(SIM_DIR)/scan_tile.f,scan_shift_tile_tb,+lengths=$(SIM_DIR)/gvd_tile.lengths) \
+	$(call simulate_netlist,$(SIM_DIR)/scan_tile.f,scan_shift_tile_tb,+lengths=$(or $(TILE_LENGTHS),$(SIM_DIR)/gvd_tile.lengths)) \
 	    > $(SIM_DIR)/scan_tile.log 2>&1 || { grep -v warning $(SIM_DIR)/scan_tile.log | tail -20; exit 1; }
 	@grep "SCAN CHECK PASS" $(SIM_DIR)/scan_tile.log
 
@@ -177,11 +178,12 @@ own-checks: floorplan-check-tile floorplan-check-top slvt-check-tile slvt-check-
 
 # CONTINUOUS INTEGRATION
 # make ci runs every step into build/checks/ci/STEP.log and closes with the counts. A step that fails is a
-# listed miss when signoff/pending has a row under its name. Three steps run side by side: the top's bench,
-# the flow's stages one after another, and the other checks one after another. Their threads add up to 8
-# cores, so that CI leaves room on a shared machine.
+# listed miss when signoff/pending has a row under its name. Five lanes run side by side: the top's bench,
+# the flow's stages, the checks that need no layout, the tile's checks and the top's checks, each lane's
+# steps one after another. Their threads add up to the machine's 15 cores.
 CI_DIR := build/checks/ci
-CI_FLOW_THREADS ?= 3
+CI_JOBS ?= 5
+CI_FLOW_THREADS ?= 6
 SIGNOFF_CORES ?= 2
 SIGNOFF_CORES_TOP ?= 3
 CI_EQUIV_THREADS ?= 2
@@ -192,9 +194,10 @@ SIGNOFF_CHECKS_TILE := lock,design,bench,mutants,coverage
 SIGNOFF_CHECKS_TOP := lock,design,bench,coverage,mutants
 
 FLOW_STEPS := flow_tile_place flow_tile flow_top_place flow_top
-CHECK_STEPS := model bench_tile proofs review handoff_bad_inputs \
-    early_tile floorplan_check_tile slvt_check_tile flow_report_tile equiv_tile bad_inputs_tile \
-    early_top floorplan_check_top slvt_check_top flow_report_top equiv_top bad_inputs_top
+SOURCE_STEPS := model bench_tile proofs review handoff_bad_inputs
+TILE_STEPS := early_tile floorplan_check_tile slvt_check_tile flow_report_tile equiv_tile bad_inputs_tile
+TOP_STEPS := early_top floorplan_check_top slvt_check_top flow_report_top equiv_top bad_inputs_top
+CHECK_STEPS := $(SOURCE_STEPS) $(TILE_STEPS) $(TOP_STEPS)
 CI_STEPS := bench_top $(FLOW_STEPS) $(CHECK_STEPS)
 
 # Each step's own make runs one job at a time, so that it takes no slot from the other two lanes.
@@ -227,7 +230,7 @@ ci_handoff_bad_inputs := $(STEP_MAKE) handoff-bad-inputs
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	-$(MAKE) --no-print-directory -j 3 $(addprefix ci-,$(CI_STEPS))
+	-$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS))
 	python3 scripts/ci_summary.py $(CI_DIR) $(CI_STEPS)
 
 # Order of the steps: the top's flow needs the tile's views, and every check needs the stage it reads.
@@ -239,9 +242,16 @@ ci-floorplan_check_tile ci-slvt_check_tile ci-flow_report_tile ci-equiv_tile ci-
 ci-early_top: ci-flow_top_place
 ci-floorplan_check_top ci-slvt_check_top ci-flow_report_top ci-equiv_top ci-bad_inputs_top: ci-flow_top
 
-# The checks also wait for the one before them in CHECK_STEPS.
+# In each lane of checks a step waits for the one before it. The two bad-input steps share their work
+# folder, so the top's waits for the tile's.
+define ci_lane
 previous_check :=
-$(foreach step,$(CHECK_STEPS),$(if $(previous_check),$(eval ci-$(step): | ci-$(previous_check)))$(eval previous_check := $(step)))
+$$(foreach step,$(1),$$(if $$(previous_check),$$(eval ci-$$(step): | ci-$$(previous_check)))$$(eval previous_check := $$(step)))
+endef
+$(eval $(call ci_lane,$(SOURCE_STEPS)))
+$(eval $(call ci_lane,$(TILE_STEPS)))
+$(eval $(call ci_lane,$(TOP_STEPS)))
+ci-bad_inputs_top: | ci-bad_inputs_tile
 
 # A step records its result and time and never stops the others.
 $(addprefix ci-,$(CI_STEPS)): ci-%:

@@ -199,6 +199,8 @@ def tile_cases():
     yield ("scan check: scan input tied low", lambda: make_target(
         "scan-check-tile", TILE_NETLIST=edited("tied_scan.v", TILE / "final.v", tie_first_scan_input)), 2,
         "SCAN CHECK FAIL")
+    yield ("scan check: release 1.2's chain description", lambda: make_target(
+        "scan-check-tile", TILE_LENGTHS="tests/checks/release_1.2_tile.lengths"), 2, "SCAN CHECK FAIL")
     yield ("flat timing: no loop register", lambda: make_target(
         "flat-timing-tile", LOOP_REGISTERS="u_acs.no_such_register*"), 2, "no register of the ACS loop found")
     yield ("flat timing: loop pattern that finds nothing", lambda: make_target(
