@@ -73,6 +73,9 @@ flow-report-%: PNR_THREADS = $(REPORT_THREADS)
 # the point decisions feed the look-ahead, outside the loop.
 LOOP_REGISTERS := u_acs.metric*
 TILE_INSTANCES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
+# Tile outputs held to the data outputs' budget outside the tile, in ps. scan_out has a budget of its own.
+TILE_OUTPUTS := dec_valid dec_symbol dat_valid dat_byte cfg_rvalid cfg_rdata cfg_status
+FLAT_OUTPUT_BUDGET_PS ?= 550
 
 .PHONY: flat-timing-tile flat-timing-top
 flat-timing-tile: FLAT_ENV = FLAT_TOP=gvd_tile FLAT_NETLISTS=$(TILE_NETLIST) \
@@ -87,10 +90,10 @@ flat-timing-tile flat-timing-top: PNR_THREADS = $(REPORT_THREADS)
 FLAT_DIR ?= $(CHECKS_DIR)/flat
 flat-timing-tile flat-timing-top: flat-timing-%:
 	@mkdir -p $(FLAT_DIR)
-	env $(FLAT_ENV) FLAT_LOOP_REGISTERS="$(LOOP_REGISTERS)" FLAT_JSON=$(FLAT_DIR)/gvd_$*.json \
-	    $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/gvd_$*.log 2>&1 \
+	env $(FLAT_ENV) FLAT_LOOP_REGISTERS="$(LOOP_REGISTERS)" FLAT_OUTPUTS="$(TILE_OUTPUTS)" \
+	    FLAT_JSON=$(FLAT_DIR)/gvd_$*.json $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/gvd_$*.log 2>&1 \
 	    || { tail -20 $(FLAT_DIR)/gvd_$*.log; exit 1; }
-	python3 scripts/flat_timing_check.py gvd_$* $(FLAT_DIR)/gvd_$*.json
+	python3 scripts/flat_timing_check.py gvd_$* $(FLAT_DIR)/gvd_$*.json --output-budget $(FLAT_OUTPUT_BUDGET_PS)
 
 # SIMULATIONS
 # Four-state reset runs on the RTL and on each level's last netlist, and a shift through every chain of
@@ -165,7 +168,7 @@ $(eval $(call level_equiv,top,gvd_top,build/gvd_top/final.v,clk_core clk_fabric,
 .PHONY: bad-input-checks-tile bad-input-checks-top
 bad-input-checks-tile bad-input-checks-top: PNR_THREADS = $(REPORT_THREADS)
 bad-input-checks-tile bad-input-checks-top: bad-input-checks-%:
-	env CHECK_LEFS="$(CHECK_LEFS)" SRAM_LEF="$(SRAM_LEF)" PNR="$(PNR)" \
+	env CHECK_LEFS="$(CHECK_LEFS)" SRAM_LEF="$(SRAM_LEF)" PNR="$(PNR)" BAD_INPUTS_DIR=$(CHECKS_DIR)/bad_inputs \
 	    TOP_SLOW_LIBS="$(gvd_top_MACRO_SLOW_LIBS)" TOP_FAST_LIBS="$(gvd_top_MACRO_FAST_LIBS)" \
 	    python3 tests/checks/run_bad_inputs.py $*
 

@@ -1,7 +1,8 @@
 # Flat timing of a level with its hardened blocks as their routed netlists, written as JSON: the worst
-# ACS-loop slack of each block instance, and the clock arrival at every register grouped by instance.
+# ACS-loop slack of each block instance, the clock arrival at every register grouped by instance, and the
+# required time at each block output.
 # Environment: FLAT_TOP, FLAT_NETLISTS, FLAT_SPEF, FLAT_INSTANCES, FLAT_BLOCK_SPEF, FLAT_SDC,
-# FLAT_LOOP_REGISTERS, FLAT_SLOW_LIBS, FLAT_FAST_LIBS, FLAT_LEFS, FLAT_JSON.
+# FLAT_LOOP_REGISTERS, FLAT_OUTPUTS, FLAT_SLOW_LIBS, FLAT_FAST_LIBS, FLAT_LEFS, FLAT_JSON.
 
 set output $::env(FLAT_JSON)
 file delete $output
@@ -123,19 +124,72 @@ foreach clock [all_clocks] {
         set fast [get_property $pin arrival_min_rise]
         set key "$clock_name $group"
         if {![dict exists $groups $key]} {
-            dict set groups $key [list 0 $slow $slow $fast $fast]
+            dict set groups $key [list 0 $slow $slow $fast $fast 0.0]
         }
-        lassign [dict get $groups $key] count slow_min slow_max fast_min fast_max
+        lassign [dict get $groups $key] count slow_min slow_max fast_min fast_max slow_sum
         dict set groups $key [list [incr count] [expr {min($slow_min, $slow)}] [expr {max($slow_max, $slow)}] \
-            [expr {min($fast_min, $fast)}] [expr {max($fast_max, $fast)}]]
+            [expr {min($fast_min, $fast)}] [expr {max($fast_max, $fast)}] [expr {$slow_sum + $slow}]]
     }
 }
 set clocks {}
 dict for {key figures} $groups {
     lassign $key clock_name group
-    lassign $figures count slow_min slow_max fast_min fast_max
-    lappend clocks [format {{"clock": "%s", "group": "%s", "registers": %d, "slow_min_ps": %.1f, "slow_max_ps": %.1f, "fast_min_ps": %.1f, "fast_max_ps": %.1f}} \
-        $clock_name $group $count $slow_min $slow_max $fast_min $fast_max]
+    lassign $figures count slow_min slow_max fast_min fast_max slow_sum
+    lappend clocks [format {{"clock": "%s", "group": "%s", "registers": %d, "slow_min_ps": %.1f, "slow_max_ps": %.1f, "slow_mean_ps": %.1f, "fast_min_ps": %.1f, "fast_max_ps": %.1f}} \
+        $clock_name $group $count $slow_min $slow_max [expr {$slow_sum / $count}] $fast_min $fast_max]
+}
+set periods {}
+foreach clock [all_clocks] {
+    lappend periods [format {"%s": %.1f} [get_name $clock] [get_property $clock period]]
+}
+
+# BLOCK OUTPUTS
+# The required time of each output pin of each block instance, from the level's worst setup path through
+# it: arrival plus slack of the same edge, the earlier of rise and fall. A hierarchical pin takes the
+# times of the block's driver. The check sets it against the block's output budget.
+set outputs {}
+foreach instance $::env(FLAT_INSTANCES) {
+    set pins [get_pins $instance/*]
+    foreach bus $::env(FLAT_OUTPUTS) {
+        set count 0
+        set unconstrained {}
+        set worst ""
+        set worst_required 0.0
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            regsub {\[[0-9]+\]$} $name {} base
+            if {$base ne "$instance/$bus"} continue
+            incr count
+            set required ""
+            foreach edge {rise fall} {
+                # A pin on no timed path has an infinite slack, and one without a net has none.
+                set slack [get_property $pin slack_max_$edge]
+                if {![string is double -strict $slack] || abs($slack) >= 1e20} continue
+                set time [expr {[get_property $pin arrival_max_$edge] + $slack}]
+                if {$required eq "" || $time < $required} {
+                    set required $time
+                }
+            }
+            if {$required eq ""} {
+                lappend unconstrained $name
+            } elseif {$worst eq "" || $required < $worst_required} {
+                set worst $pin
+                set worst_required $required
+            }
+        }
+        # The pin properties take the worse of the two corners: the worst pin's slack must be the slow corner's.
+        if {$worst ne ""} {
+            set slack [expr {min([get_property $worst slack_max_rise], [get_property $worst slack_max_fall])}]
+            set end [lindex [find_timing_paths -through $worst -path_delay max -scenes slow -group_path_count 1] 0]
+            if {$end eq "" || abs([$end slack] * 1e12 - $slack) > 0.1} {
+                error "the worst slack through [get_full_name $worst] is not the slow corner's"
+            }
+            set worst [get_full_name $worst]
+        }
+        lappend outputs [format {{"instance": "%s", "bus": "%s", "pins": %d, "required_ps": %.1f, "pin": "%s", "unconstrained": %d, "unconstrained_pin": "%s"}} \
+            $instance $bus $count $worst_required [string map {\\ \\\\ \" \\\"} $worst] [llength $unconstrained] \
+            [string map {\\ \\\\ \" \\\"} [lindex $unconstrained 0]]]
+    }
 }
 
 # FIGURES
@@ -147,6 +201,8 @@ puts $handle "  \"setup_endpoint\": \"[string map {\\ \\\\ \" \\\"} $setup_endpo
 puts $handle "  \"hold_slack_ps\": [format %.1f $hold],"
 puts $handle "  \"hold_endpoint\": \"[string map {\\ \\\\ \" \\\"} $hold_endpoint]\","
 puts $handle "  \"loops\": \[\n    [join $loops ",\n    "]\n  \],"
-puts $handle "  \"clocks\": \[\n    [join $clocks ",\n    "]\n  \]"
+puts $handle "  \"clocks\": \[\n    [join $clocks ",\n    "]\n  \],"
+puts $handle "  \"periods\": {[join $periods ", "]},"
+puts $handle "  \"outputs\": \[\n    [join $outputs ",\n    "]\n  \]"
 puts $handle "}"
 close $handle

@@ -2,10 +2,10 @@
 """Feed each of the project's checks its bad inputs and see that it fails with the expected message.
 
 Most bad inputs are edits of the tile's own placed and routed outputs, made afresh under
-build/checks/bad_inputs/, so the tile's flow must have run through its final stage. The rest are the
-small files beside this script. Run from the repository root through make bad-input-checks-tile or
-bad-input-checks-top, which set CHECK_LEFS, SRAM_LEF, TOP_SLOW_LIBS, TOP_FAST_LIBS, SLOW_LIBS,
-FAST_LIBS, RC_TCL, RCX_RULES and PNR.
+build/checks/bad_inputs/ (or BAD_INPUTS_DIR), so the tile's flow must have run through its final stage.
+The rest are the small files beside this script. Run from the repository root through make
+bad-input-checks-tile or bad-input-checks-top, which set CHECK_LEFS, SRAM_LEF, TOP_SLOW_LIBS,
+TOP_FAST_LIBS, SLOW_LIBS, FAST_LIBS, RC_TCL, RCX_RULES, PNR and BAD_INPUTS_DIR.
 """
 import json
 import os
@@ -19,7 +19,7 @@ HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent.parent / "scripts"))
 from layout import Netlist, read_def, read_lef  # noqa: E402
 
-WORK = Path("build/checks/bad_inputs")
+WORK = Path(os.environ.get("BAD_INPUTS_DIR", "build/checks/bad_inputs"))
 TILE = Path("build/gvd_tile")
 LEFS = os.environ.get("CHECK_LEFS", "").split()
 
@@ -275,6 +275,14 @@ def cut_tile_chain(text):
     return text.replace(" ( u_tile0 scan_in[0] )", "", 1)
 
 
+def open_tile_output(text):
+    """u_tile3's dec_valid pin left unconnected in the top's netlist."""
+    start = text.index("gvd_tile u_tile3 (")
+    end = text.index(";", start)
+    instance = re.sub(r"\.dec_valid\([^)]+\)", ".dec_valid()", text[start:end], count=1)
+    return text[:start] + instance + text[end:]
+
+
 def top_cases():
     placed = Path("build/gvd_top/placed.def")
     for label, name, edit, message in [
@@ -295,6 +303,19 @@ def top_cases():
         "reset-check-top-netlist", TILE_BLOCK_NETLIST=edited(
             "floating_status_block.v", TILE / "final" / "gvd_tile.v", float_read_bit_1)), 2,
         "RESET CHECK FAIL gvd_top: the STATUS read")
+
+    # The budget case fails only while some tile output needs more than 500 ps outside the tile, as on the
+    # top's present layout. The edited figures below start from its output.
+    yield ("flat timing of the top: tile output budget of 500 ps", lambda: make_target(
+        "flat-timing-top", FLAT_OUTPUT_BUDGET_PS=500), 2, "MISSED tile output budget")
+    yield ("flat timing of the top: tile bus with no pin", lambda: flat_judge("gvd_top", edited_flat(
+        "no_output_pins", lambda f: f["outputs"][0].update(pins=0), "top")), 1,
+        "MISSED tile output budget u_tile0 dec_valid: no pin of the bus")
+    yield ("flat timing of the top: no figure for a tile bus", lambda: flat_judge("gvd_top", edited_flat(
+        "no_output_figure", lambda f: f["outputs"].pop(), "top")), 2, "no output figure for u_tile7 cfg_status")
+    yield ("flat timing of the top: tile output left open", lambda: make_target(
+        "flat-timing-top", TOP_NETLIST=edited("open_output.v", "build/gvd_top/final.v", open_tile_output)), 2,
+        "MISSED tile output budget u_tile3 dec_valid: 1 of 1 pins on no constrained setup path")
 
 
 # FLOW REPORT
@@ -368,12 +389,12 @@ def flat_judge(level, figures):
     return ["python3", "scripts/flat_timing_check.py", level, str(figures)]
 
 
-def edited_flat(name, edit):
-    good = WORK / "flat" / "gvd_tile.json"
+def edited_flat(name, edit, level="tile"):
+    good = WORK / "flat" / f"gvd_{level}.json"
     if not good.is_file():
-        done = subprocess.run(make_target("flat-timing-tile"), capture_output=True, text=True)
+        done = subprocess.run(make_target(f"flat-timing-{level}"), capture_output=True, text=True)
         if not good.is_file():
-            raise RuntimeError(f"flat-timing-tile wrote no figures: {done.stdout[-300:]}")
+            raise RuntimeError(f"flat-timing-{level} wrote no figures: {done.stdout[-300:]}")
     figures = json.loads(good.read_text())
     edit(figures)
     path = WORK / f"{name}.json"
