@@ -75,7 +75,7 @@ LOOP_REGISTERS := u_acs.metric*
 TILE_INSTANCES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 # Tile outputs held to the data outputs' budget outside the tile, in ps. scan_out has a budget of its own.
 TILE_OUTPUTS := dec_valid dec_symbol dat_valid dat_byte cfg_rvalid cfg_rdata cfg_status
-FLAT_OUTPUT_BUDGET_PS ?= 550
+FLAT_OUTPUT_BUDGET_PS ?= 565
 
 .PHONY: flat-timing-tile flat-timing-top
 flat-timing-tile: FLAT_ENV = FLAT_TOP=gvd_tile FLAT_NETLISTS=$(TILE_NETLIST) \

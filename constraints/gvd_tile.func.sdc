@@ -23,13 +23,16 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 # Delays count from the mean clock arrival at the tile's registers. Every tile input comes from a
 # register of the top in the strip beside the tile's pins, so it arrives after that register's
-# clock-to-output, its short route and the skew between the levels (240 ps). Every tile output
-# crosses up to four tile widths of the top to its next register, so the tile keeps only its own
-# clock-to-output and route to the pin, and the top has 500 ps.
+# clock-to-output, its short route and the skew between the levels (240 ps). A tile output crosses up
+# to four tile widths of strip to the top's next register, which took the top up to 554 ps at 800 ps
+# (flat timing of the first build of the grade, tile 3's decisions into its feeder), so the top gets
+# 565 ps and the tile keeps 800 - 27 - 565 = 208 ps for its own clock-to-output and route to the pin.
+# The scan outputs feed the top's chains beside the pins.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set input_budget 240
-set output_budget 500
+set output_budget 565
+set scan_output_budget 500
 
 # samples
 set_input_delay {*}$core -max $input_budget [get_ports {smp_valid smp_data*}]
@@ -52,5 +55,5 @@ set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 # scan
 set_input_delay {*}$core -max $input_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max $output_budget [get_ports scan_out*]
+set_output_delay {*}$core -max $scan_output_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -20,7 +20,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["gvd_tile", "gvd_top"])
     parser.add_argument("figures")
-    parser.add_argument("--output-budget", type=float, default=550.0,
+    parser.add_argument("--output-budget", type=float, default=565.0,
                         help="time in ps that the tile leaves outside it for its data outputs")
     args = parser.parse_args()
 

@@ -10,8 +10,9 @@ name = "shift"
 sdc = ["constraints/gvd_tile.shift.sdc"]
 
 # Port budgets of the tile, taken from the top's strips: each input leaves a top register beside the
-# tile's pins (240 ps outside the tile), each output crosses up to four tile widths to its next
-# register (500 ps outside). Scan is timed in shift only.
+# tile's pins (240 ps outside the tile), each data output crosses up to four tile widths to its next
+# register (565 ps outside), and the scan outputs feed the top's chains beside the pins (500 ps). Scan is
+# timed with 2.5 ns in shift.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -21,9 +22,17 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "*"
+name = "scan_*"
+modes = ["func"]
 input_ns = [0.0, 0.24]
 output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.24]
+output_ns = [0.0, 0.565]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
