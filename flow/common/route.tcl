@@ -10,7 +10,14 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# One reserve for every layer, or a reserve for each layer named.
+if {[llength $route_adjustment] == 1} {
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+} else {
+    foreach {layer reserve} $route_adjustment {
+        set_global_routing_layer_adjustment $layer $reserve
+    }
+}
 global_route -congestion_report_file $reports/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES

@@ -92,7 +92,8 @@ def size_top(figures, report):
         if (counted + tap_area) / (core_width * core_height) > settings["utilization"]:
             core_height += y_grid
             continue
-        if west_w >= west_need and strip_h >= settings["strip_min"]:
+        # The strips land on the row grid, so compare with a little slack for rounding.
+        if west_w >= west_need and strip_h >= settings["strip_min"] - 1e-6:
             break
         core_height += y_grid
     else:

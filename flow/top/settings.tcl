@@ -18,15 +18,18 @@ set feeder_rows {2 1}                   ;# rows of registers, then free rows, in
 # The feeders sit at 80% in their strip. With release 1.1's smaller tiles the strips' share of the die
 # grew, and at 70% the feeders' strip set a die of 61.1%; at 80% the north strip is at its 8.1 um and the
 # routed top reaches 62.2% with no router violation (run record Tile area and power recovery).
-# The gap between the tile rows keeps four tapped rows for repeaters of the nets that cross the array
-# on M7: unrepeated, a 350 um crossing reached 561 ps of slew against the 320 ps limit.
+# The gap between the tile rows keeps tapped rows for repeaters of the nets that cross the array on M7:
+# unrepeated, a 350 um crossing reached 561 ps of slew against the 320 ps limit. At 2.16 um its west end,
+# where agents and repeaters meet the feeders' strip, and the corners where the feeders' buses turn
+# into the outer strips left gcell edges over capacity after repair. A channel of 3.24 um and outer
+# strips of at least 9.18 um take most of them away (run record The 1.25 GHz grade).
 # The eight SRAMs stand in one column, 225 um tall in a die of about 296 um, with their pins facing
 # the FIFO channel beside the tiles. Two columns side by side left 8.5 um more of east strip, which
 # held the top at 58.5% utilization.
 set top_layout {
-    columns 4 rows 2 column_gap 0.864 row_gap 2.16
+    columns 4 rows 2 column_gap 0.864 row_gap 3.24
     sram_columns 1 sram_gap 4.32 sram_channel 3.456 sram_row_gap 0.04
-    feeder_density 0.80 strip_min 8.1
+    feeder_density 0.80 strip_min 9.18
 }
 set core_margins {left 1.296 right 1.296 bottom 1.08 top 1.08}
 set macro_halo {0.432 0.54}
@@ -50,11 +53,13 @@ set sram_straps {
     M7 {width 0.544 spacing 0.544 pitch 4.32}
 }
 set cut_pitch {M6 0.078 M7 0.078 M8 0.114}
-# One bump a rail for every 50 x 50 um, each on a 16 um pad that lands on every M9 strap of its rail
+# Each bump stands on a 16 um pad that lands on every M9 strap of its rail
 # beneath it. With whole columns of one rail, the SRAM column (6.2 mW an SRAM: its Liberty power on the
 # workload and the 2 mW that sign-off adds) stood 42 um east of the nearest VDD column and read 2.51%
 # of VDD drop; with the rails alternating in every column and pads out to the edges, 1.91%.
-set bump_pitch 50
+# At 800 ps the top draws about 440 mW, which scales release 1.1's 1.97% of VDD drop to about 2.27%, over
+# the top's share of 2.25%, so each rail gets one bump every 40 x 40 um, 1.56 times as many feed points.
+set bump_pitch 40
 set bump_pad 16
 set bump_layer M9
 
@@ -69,8 +74,9 @@ set dont_use {
 }
 set slvt_share 0.33
 set port_buffer BUFx2_ASAP7_75t_R
-# The selection logic of the feeders sits between their fixed registers, denser than elsewhere.
-set place_density 0.85
+# The feeders' strip is wider than they need at 80%, so a lower target spreads them over it: at 0.85
+# the port-0 feeder packed to 92% at the south-west corner, where the buses of the south row turn.
+set place_density 0.70
 set place_seed 1
 set scan_chains 8
 # Spare groups as in the tile, 1% of the top's own cell area, densest in the feeder strip, which holds
@@ -110,10 +116,16 @@ set cap_margin 20
 set setup_margin 0
 set hold_margin 10
 
+# POWER RECOVERY
+# The top's cells keep the Vt that repair gave them.
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-set route_adjustment 0.25
+# M2 and M3 keep a quarter of their tracks for the cells' pin access in the strips. Above them the strips
+# and the channel carry only wires and vias, so a reserve of 15% serves; with 25% on every layer the
+# strips' corners and the rows of registers beside the tiles' pins stayed one track over capacity.
+set route_adjustment {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_iterations 64
 
 # FINAL
