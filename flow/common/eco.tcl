@@ -3,6 +3,7 @@ set extracted 1
 set stage_input $::env(RESULTS)/5_2_route.odb
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/report.tcl
+source $::env(FLOW_COMMON)/recover.tcl
 
 set reports $::env(RESULTS)/reports
 set_dont_use $dont_use
@@ -20,6 +21,9 @@ proc routed_violations {} {
 set before [routed_violations]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_routed $setup_margin $hold_margin
+if {[info exists vt_recovery_keep]} {
+    recover_vt $vt_recovery_keep
+}
 set after [routed_violations]
 set handle [open $reports/eco.txt w]
 puts $handle "before: $before"

@@ -95,8 +95,8 @@ build/$(2)/5_2_route.odb: build/$(2)/stamps/route
 $(1)-eco: build/$(2)/5_3_eco.odb
 build/$(2)/stamps/eco: FORCE build/$(2)/5_2_route.odb
 	@$$(STAMP) $$@ build/$(2)/5_2_route.odb $$($(2)_SDC_FUNC) $$(FLOW_SCRIPTS) $$($(1)_MACROS) \
-	    flow/common/eco.tcl flow/common/report.tcl \
-	    --sections $$($(1)_SETTINGS) PLACEMENT REPAIR ROUTING
+	    flow/common/eco.tcl flow/common/recover.tcl flow/common/report.tcl \
+	    --sections $$($(1)_SETTINGS) PLACEMENT REPAIR "POWER RECOVERY" ROUTING
 build/$(2)/5_3_eco.odb: build/$(2)/stamps/eco
 	$$($(1)_RUN) flow/common/eco.tcl > build/$(2)/logs/eco.log 2>&1 || (tail -30 build/$(2)/logs/eco.log; exit 1)
 

@@ -58,13 +58,20 @@ set cts_max_skew 40
 set effort high
 set slew_margin 10
 set cap_margin 10
-set setup_margin 20
+set setup_margin 12
 set hold_margin 15
 
 # Placement and repair price the switching power of random inputs (power at TT on the workload 40.58 to
-# 39.71 mW). Without the setup margin of 20 ps they spent the slack on it, and the routed tile kept
-# only 6.5 ps (run record Tile area and power recovery).
+# 39.71 mW). Without a setup margin they spent the slack on it, and the routed tile kept only 6.5 ps
+# (run record Tile area and power recovery). At 800 ps a margin of 20 ps left +27.7 ps in sign-off and
+# 3,779 repair buffers drawing 5.2 mW; 12 ps leaves less of both (run record The 1.25 GHz grade).
 set power_driven 1
+
+# POWER RECOVERY
+# On the routed tile, cells go to their slower Vt while the worst setup slack stays above this
+# (recover_vt in flow/common/recover.tcl). At 12 ps the tile read 46.05 mW at TT on the workload against the
+# goal of 46.0 mW, and sign-off's setup slack was 5.8 ps above the flow's.
+set vt_recovery_keep 5
 
 # ROUTING
 set signal_layers M2-M6
