@@ -37,8 +37,7 @@ def lms_probes(text):
              r"\s*end\n")
     indent = only(text, write, "row write without reset").group(1)
 
-    # The probe ports follow the last port of the header, which is symbol_sign in release 1.1 and the
-    # saturation tests after the release 1.2 patch
+    # The probe ports follow the last port of the header, the saturation tests
     last = only(text, r"^([ \t]*output logic .*?\w)([ \t]*//[^\n]*)?\n\);", "last port of the header")
     ports = (
         f"{last.group(1)},{last.group(2) or ''}\n"
