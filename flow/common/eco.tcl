@@ -21,8 +21,12 @@ proc routed_violations {} {
 set before [routed_violations]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_routed $setup_margin $hold_margin
+# The recovery is timed in the functional mode, with scan_en held at 0 as sign-off holds it. With
+# scan_en free, as the flow's repairs time the tile, it kept 5 ps where the functional mode read -1.6 ps.
 if {[info exists vt_recovery_keep]} {
+    set_case_analysis 0 [get_ports scan_en]
     recover_vt $vt_recovery_keep
+    unset_case_analysis [get_ports scan_en]
 }
 set after [routed_violations]
 set handle [open $reports/eco.txt w]
