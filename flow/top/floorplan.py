@@ -86,9 +86,9 @@ def size_top(figures, report):
         west_w = core_width - array_w - east_w
         strip_h = (core_height - array_h) / 2
         west_need = feeder_area / (core_height * settings["feeder_density"])
-        # Taps: endcaps at both ends of every row and one tap every two tap distances (an estimate).
-        taps = core_height / figures["site"]["height"] * (2 + core_width / (2 * figures["tap_distance"]))
-        tap_area = taps * figures["tap_area"]
+        # Taps and endcaps stand only in the rows outside the macros, so their area is taken from the last
+        # placed run.
+        tap_area = settings["taps"]
         if (counted + tap_area) / (core_width * core_height) > settings["utilization"]:
             core_height += y_grid
             continue
@@ -106,7 +106,7 @@ def size_top(figures, report):
     array_y0 = core_y0 + south_h
     counted += tap_area
     counted_util = counted / (core_width * core_height)
-    report.append(f"taps (estimate)          {tap_area:10.1f} um2")
+    report.append(f"taps and endcaps         {tap_area:10.1f} um2")
     report.append(f"die                      {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.3f}")
     report.append(f"core                     {core_width:.3f} x {core_height:.3f} um = {core_width * core_height:.1f} um2")
     report.append(f"utilization (counted)    {counted_util:.3f} against {settings['utilization']:.2f}")

@@ -112,7 +112,8 @@ set sram_track [json_dict {offset 0.012 pitch 0.048 pin_width 0.024}]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set settings [json_dict [concat \
-    [list utilization $floorplan_utilization growth $floorplan_growth aspect $floorplan_aspect] $top_layout \
+    [list utilization $floorplan_utilization growth $floorplan_growth aspect $floorplan_aspect \
+        taps $floorplan_taps] $top_layout \
     [list core_margins [json_dict $core_margins] \
         pin_layers [json_dict [list horizontal "\"[dict get $pin_layers horizontal]\"" \
                                     vertical "\"[dict get $pin_layers vertical]\""]] \

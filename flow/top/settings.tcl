@@ -1,8 +1,12 @@
 # FLOORPLAN
 # Utilization counts the top's cells, every tile's cells and the SRAMs over the top's core. The
-# growth from the scan netlist to the placed and repaired top is entered from the last placed run.
+# growth from the scan netlist to the placed and repaired top, and the area of its taps and endcaps,
+# are entered from the last placed run (the grade's: 4,529.5 um2 of cells from 4,077.7, and 142.9 um2).
+# The taps were first estimated over whole rows at 321 um2, which made the grade's die one row pair too
+# tall for its goal.
 set floorplan_utilization 0.62
-set floorplan_growth 1.10
+set floorplan_growth 1.11
+set floorplan_taps 142.9
 set floorplan_aspect 1.3
 
 # Tiles and SRAMs are found by master; the port of each is the number in its instance name.
@@ -21,15 +25,16 @@ set feeder_rows {2 1}                   ;# rows of registers, then free rows, in
 # The gap between the tile rows keeps tapped rows for repeaters of the nets that cross the array on M7:
 # unrepeated, a 350 um crossing reached 561 ps of slew against the 320 ps limit. At 2.16 um its west end,
 # where agents and repeaters meet the feeders' strip, and the corners where the feeders' buses turn
-# into the outer strips left gcell edges over capacity after repair. A channel of 3.24 um and outer
-# strips of at least 9.18 um take most of them away (run record The 1.25 GHz grade).
+# into the outer strips left 46 gcell edges over capacity after repair. A channel of 3.24 um takes
+# those of the channel away; outer strips of 8.64 um, the most that the die's goal leaves, keep a few
+# edges one track over at the corners and beside the tiles' pins (run record The 1.25 GHz grade).
 # The eight SRAMs stand in one column, 225 um tall in a die of about 296 um, with their pins facing
 # the FIFO channel beside the tiles. Two columns side by side left 8.5 um more of east strip, which
 # held the top at 58.5% utilization.
 set top_layout {
     columns 4 rows 2 column_gap 0.864 row_gap 3.24
     sram_columns 1 sram_gap 4.32 sram_channel 3.456 sram_row_gap 0.04
-    feeder_density 0.80 strip_min 9.18
+    feeder_density 0.80 strip_min 8.64
 }
 set core_margins {left 1.296 right 1.296 bottom 1.08 top 1.08}
 set macro_halo {0.432 0.54}
