@@ -304,10 +304,10 @@ def top_cases():
             "floating_status_block.v", TILE / "final" / "gvd_tile.v", float_read_bit_1)), 2,
         "RESET CHECK FAIL gvd_top: the STATUS read")
 
-    # The budget case fails only while some tile output needs more than 500 ps outside the tile, as on the
-    # top's present layout. The edited figures below start from its output.
-    yield ("flat timing of the top: tile output budget of 500 ps", lambda: make_target(
-        "flat-timing-top", FLAT_OUTPUT_BUDGET_PS=500), 2, "MISSED tile output budget")
+    # The budget case fails only while some tile output needs more than 400 ps outside the tile; in the
+    # grade's top six buses need 466 to 507 ps. The edited figures below start from its output.
+    yield ("flat timing of the top: tile output budget of 400 ps", lambda: make_target(
+        "flat-timing-top", FLAT_OUTPUT_BUDGET_PS=400), 2, "MISSED tile output budget")
     yield ("flat timing of the top: tile bus with no pin", lambda: flat_judge("gvd_top", edited_flat(
         "no_output_pins", lambda f: f["outputs"][0].update(pins=0), "top")), 1,
         "MISSED tile output budget u_tile0 dec_valid: no pin of the bus")
