@@ -23,7 +23,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set input_budget 240
-set output_budget 500
+set output_budget 565
 set scan_budget 2500
 
 # scan
