@@ -71,7 +71,8 @@
       "+test=fabric_reset",
       "+test=fifo_full",
       "+test=gaps",
-      "+test=deskew_live"
+      "+test=deskew_live",
+      "+test=clipped"
     ]
   },
   "spec": "doc/plan.rst",

@@ -50,7 +50,10 @@
       "+test=saturate",
       "+test=wrap",
       "+test=ties",
-      "+test=converge"
+      "+test=converge",
+      "+test=clipped",
+      "+test=unclipped",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",
