@@ -535,9 +535,12 @@ interface and the ECO plan, by working reads that meet a saturation,
 resets of either domain, the fill, gaps, scan shift through the new flops
 and their clock and hold. The review found four faults, all in the
 documents' wording; the RTL gave the outcome that each row now states.
-Each row's bench is in ``eco/review`` and runs under ``make
-eco-review-tests`` (each must pass) and ``make eco-review-bad-inputs``
-(each must fail with ``+bad``).
+Release 1.2 ran each row's bench on its patched RTL. From release 2.0 the
+benches of E1, E2 and E4 are among the design review's in
+``tests/review`` and run on the RTL under ``make review-tests`` (each
+must pass) and ``make review-bad-inputs`` (each must fail with
+``+bad``). E3's bench measured the ECO tile's chain 5 and went with the
+ECO; the grade's chains are checked by the scan shift check (row S5).
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +574,7 @@ eco-review-tests`` (each must pass) and ``make eco-review-bad-inputs``
        flag as it was before the saturation, and the next read returns 1.
        From *e* + 1 every read returns 1 until a read or a core reset
        clears the flag. The four-cycle sentence is gone from both documents
-     - ``clipped_read_meets_event`` of ``make eco-review-tests``, passed
+     - ``clipped_read_meets_event`` of ``make review-tests``, passed
        on the patched RTL: reads at access cycles *e* - 1, *e*, *e* + 1
        and *e* + 2 gave 0x0001 then 0x0003, 0x0001 then 0x0003, 0x0003
        then 0x0001 and 0x0003 then 0x0001. With ``+bad`` it fails
@@ -649,3 +652,113 @@ eco-review-tests`` (each must pass) and ``make eco-review-bad-inputs``
        0x0000 and the flag stays known through the fill. With ``+bad`` it
        fails. The ECO run on six flops gave +29.6 ps of setup and +13.2
        ps of hold (release 1.1: +30.3 and +15.9 ps)
+
+Release 2.0, the 1.25 GHz grade
+-------------------------------
+
+The grade's plan (Guangxi-VD plan, section The 1.25 GHz grade) was
+reviewed before its first sign-off, on the specification and the changed
+plan alone, by working its budgets, the ACS compare at the modulo wrap,
+hold at FF, the IR drop at the higher power, the decision outputs, the
+FIFO at the new clock ratio and the goals. The review found three faults.
+It found the rest sound: the grade moves no logic across a register, so
+resets, the fill, the flag's cycle, a read that meets a saturation and
+the clock gates keep release 1.2's cycles; the compare's bound of 1,912
+does not depend on the period; the FIFO drains 200 M words/s against
+156.25 M written; the decision outputs keep 373 ps for their own path.
+The review's IR arithmetic (about 2.28% at the top with bumps every
+50 µm) led to the pitch of 40 µm in the plan. The design review's
+reset-stress bench, run at 800 ps, later found a fault that the review
+had not (row S6); it is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 36
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S3
+     - The tile output budget. The plan kept 500 ps outside the tile for
+       every output. Release 1.2's top at 800 ps meets tile 3's
+       decisions into its feeder with 13.6 ps to spare while the tile
+       uses 220.7 ps inside, so the top's part already takes 538.7 ps.
+       A tile that spends its whole budget (273 ps inside) passes its
+       own sign-off and leaves the top 38.7 ps short, and no register
+       can be added at a fixed latency of 24 + *d*
+     - high
+     - The data outputs (``dec_*``, ``dat_*``, ``cfg_*``) get 565 ps
+       outside the tile, from the first build of the grade, whose top
+       needs up to 553.8 ps (tile 3's ``dec_symbol``) as flat timing
+       measures it, with 11 ps in hand; the tile keeps 208 ps. The scan
+       outputs keep 500 ps
+     - ``make flat-timing-top`` holds every tile instance's output buses
+       to the budget: the required time at each tile pin from the top's
+       worst path against period + mean clock arrival - 27 ps - budget.
+       On release 2.0's build every bus of every instance meets it, the
+       worst needing 507.2 ps (tile 2's ``dec_symbol``; 88 items of the
+       flat check met, working build of commit a392b4e). Its bad inputs
+       fail: a budget of 400 ps (at 500 ps six buses of the first build
+       failed), a tile output left open, a bus with no pin and a missing
+       figure (``make bad-input-checks-top``)
+   * - S4
+     - Utilization against the die goals. The first build of the grade
+       put 8,236 µm² of routed cells into a 12,567 µm² tile, 67.0%
+       against 66%. At exactly 66% the tile die would be 12,746 µm²,
+       over the goal of 12,740 µm², and with a channel of 3.24 µm and
+       outer strips of 9.18 µm the top die would be 120,593 µm² at
+       61.4%. No tile size meets 66%, 62% and both die goals exactly at
+       once
+     - medium
+     - None to the targets. The floorplan sizes the tile from its
+       synthesized area at 66% with the growth of release 1.1, and the
+       routed tile lands within the floorplan check's two points of 66%.
+       The top counts its taps and growth from its last placed run and
+       keeps outer strips of 8.64 µm, so that its die stays under the
+       goal at 62% (run record The 1.25 GHz grade)
+     - The floorplan check (``make floorplan-check-tile``,
+       ``floorplan-check-top``) and sign-off's goals on the grade's
+       build (working build of commit a392b4e): tile 67.9% after routing
+       (68.4% with spare cells), die 12,616 µm² against 12,740; top 62.7%
+       (63.3%), die 119,698 µm² against 119,950. The top's global route
+       leaves 7 gcell edges one track over capacity (open item)
+   * - S5
+     - The scan ports. Release 1.2's tile chain 5 holds 497 inverting
+       stages. The grade places and stitches its chains again, so their
+       lengths change (the grade's tile has four chains of 492 flops and
+       four of 491),
+       and a marker shifted through chain 5 comes out at another shift
+       and polarity than in release 1.2. The plan's claim that every
+       port behaves as in release 1.2 holds only in the functional mode
+     - low
+     - The interface limits the claim to the functional mode and says
+       that the chains belong to each release's netlist. The
+       integration notes give the grade's chain lengths
+     - ``make scan-check-tile`` and ``scan-check-top`` shift through
+       every chain of the grade's netlists with the lengths of its DEF:
+       passed on the working build of commit a392b4e (8 chains of up to
+       492 flops at the tile, 72 of up to 988 at the top, 128 bits each
+       compared). Shifted against release 1.2's chain description
+       (chain 5 of 497), the tile's check fails (``make
+       bad-input-checks-tile``)
+   * - S6
+     - Resets at the grade's clock ratio. The review found the FIFO's
+       reset order sound at 800 ps for a fabric reset. The design
+       review's reset-stress bench, run at 800 ps, shows the core
+       reset's side failing: under random resets of either domain a
+       FIFO's Gray write pointer jumps to 0 while its read side still
+       runs (81 times over three seeds), 84 delivered words differ from
+       the model, and the handler twice takes an agent's response within
+       0.8 ns of its change. The same bench passes at 889 ps on the
+       same RTL, so the reset scheme's order rests somewhere on the
+       ratio of the two clocks
+     - high
+     - Open. Taking the write side's reset from the read side's own
+       reset register, in a scratch copy, did not clear it, so the cause
+       is not yet found. Release 2.0 waits for a change of the reset
+       scheme, reviewed again
+     - ``reset_stress_1`` to ``reset_stress_3`` of ``make
+       review-tests``, failing at 800 ps (listed in ``signoff/pending``),
+       passing at 889 ps on the same RTL

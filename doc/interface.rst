@@ -13,7 +13,7 @@ Clocks and domains
 ========== ========= ====================================================
 Clock      Period    Serves
 ========== ========= ====================================================
-clk_core   0.889 ns  samples, decisions, tiles, feeders, register agents,
+clk_core   0.800 ns  samples, decisions, tiles, feeders, register agents,
                      FIFO write side
 clk_fabric 2.5 ns    decoded data stream, configuration streams, handler,
                      FIFO read side
@@ -40,7 +40,7 @@ Top ports
      - in
      - 1
      -
-     - Core clock, 1.125 GHz
+     - Core clock, 1.25 GHz
    * - rst_core_n
      - in
      - 1
@@ -450,11 +450,14 @@ enabled or not.
   reset it reads 0.
 
 With bit 1 of a STATUS read ignored, every output in the functional mode
-equals that of release 1.1 in every cycle. In the shift mode the flag's
-six flops lie in scan chain 5 of each tile, which is six flops longer than
-in release 1.1 (497 flops), so ``scan_out[5]`` of the tile and
-``scan_out[8t+5]`` of the top come six shift cycles later. At the top a
-read of port *p*'s address 0x001 returns the tile's STATUS with the flag.
+equals that of release 1.1 in every cycle. At the top a read of port
+*p*'s address 0x001 returns the tile's STATUS with the flag.
+
+The scan chains belong to each release's netlist, not to this interface.
+Each release orders its chains by placement, so their lengths and the
+place of each flop in them change with the layout; the Guangxi-VD
+integration notes give the lengths of the release they describe. Every
+stage is an SDFH flop with an inverting output.
 
 Tile register port timing
 -------------------------

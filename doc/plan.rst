@@ -1176,7 +1176,8 @@ Timing targets
      - Insertion up to 650 ps. Skew up to 120 ps over the whole hierarchy
        and 60 ps inside one tile
    * - Vt
-     - Flops and clock buffers in LVT, other cells in RVT or SLVT as slack
+     - Clock buffers in LVT, flops in LVT or, where the routed tile has
+       slack to spare, RVT, other cells in RVT, LVT or SLVT as slack
        requires, with SLVT held to 35% of the cells of each level
    * - Layers
      - Tile M1 to M6. Top signals M1 to M7, power on M8 and M9
@@ -1694,9 +1695,10 @@ We change the implementation, not the RTL:
 * The clock tree and the floorplan of the loop stay as they are. Useful
   skew is not used.
 
-No logic moves across a register, so the ports, the resets, the fill,
-the flag's cycle, the clock gating and the scan chains see exactly
-release 1.2's RTL. The RTL of the grade is release 1.2's with the flag
+No logic moves across a register, so in the functional mode the ports,
+the resets, the fill, the flag's cycle and the clock gating behave as in
+release 1.2's RTL. The scan chains are placed and stitched again, so
+their lengths belong to the grade's netlist (design review, row S5). The RTL of the grade is release 1.2's with the flag
 written in, and it freezes with the first pass at both levels.
 
 The first full pass at both levels met 800 ps in the flow (tile +23.2 ps
@@ -1721,13 +1723,18 @@ on the period, so the input budget stays 240 ps, which leaves 800 - 27 -
 240 = 533 ps inside the tile.
 
 A tile output may cross up to four tile widths of strip (about 360 µm)
-to the top's next register. Release 1.2's top at 800 ps meets every path
-from a tile output to its next register, the tightest with 13.6 ps to
-spare (tile 3's decisions into its feeder), with the tile's own clock to
-output in the path. So the output budget stays 500 ps,
-which leaves 800 - 27 - 500 = 273 ps inside the tile for its own clock to
-output and route to the pin. Release 1.2's tile used at most 221 ps of
-it (``dat_byte[4]``, +52.3 ps). In shift the scan ports keep 2.5 ns.
+to the top's next register. Release 1.2's top at 800 ps met tile 3's
+decisions into its feeder with 13.6 ps to spare while the tile used
+220.7 ps inside, so the top's part took 538.7 ps, more than the 500 ps
+that release 1.2 gave it (design review, row S3). The flat timing of the
+grade's first build measures the top's part of every tile output: up to
+553.8 ps (tile 3's ``dec_symbol``), 530.3 ps for ``dat_byte`` and 349.9
+ps for the register port. The data outputs therefore get 565 ps outside
+the tile, which leaves 800 - 27 - 565 = 208 ps inside for the output
+register's clock to output and its route to the pin, and the flat
+timing holds the top to that budget. The scan outputs feed the top's
+chains beside the pins and keep 500 ps. In shift the scan ports keep
+2.5 ns.
 
 Expected cost against the goals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1737,10 +1744,16 @@ sign-off's power check, against the goal of 46.0 mW and release 1.2's
 39.73 mW at 1.125 GHz. The clock alone takes 1.2's figure to 44.1 mW;
 the rest comes from 6.1% more cells and faster ones (28.7% of the cells
 in SLVT, against 16.5%). Leakage is 0.19 mW, so the Vt share costs
-little power. Repair buffers draw 5.2 mW and the flops 10.1 mW. Placement
-and repair therefore price power at twice their default weight and give
-the slack beyond the setup margin of 20 ps to power, which the first
-pass left at +27.7 ps in sign-off. We expect 1 to 2 mW back.
+little leakage, but at TT an SLVT cell draws about 8% more internal
+energy than its LVT twin and loads its driver 4% more, and an LVT cell
+about 3% more than its RVT twin. Repair buffers draw 5.2 mW and the flops
+10.1 mW. Pricing power more strongly in placement and repair, on random
+inputs or on the workload's own activity, raised the power by 0.6 mW,
+and synthesis with a price on power made the tile too large for its
+die goal (run record The 1.25 GHz grade). The routed tile therefore
+gives its spare setup slack back as slower Vt: SLVT logic to LVT, LVT
+logic to RVT and LVT scan flops to RVT, in timed batches, while the
+worst setup slack on the extracted wires stays above 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1785,10 +1798,13 @@ Hold at FF, IR drop, decisions and the FIFO
 * IR drop. The top's drop scales with its current. Release 1.1's top
   read 1.97% on VDD at 383 mW (estimate). At about 440 mW for the grade
   (eight tiles at 46 mW and the top's own logic and SRAMs) the same grid
-  would read about 2.26%, over the top's share of 2.25%. The bump pitch
-  therefore goes from 50 to 40 µm if the first pass reads over 2.1%,
-  which feeds each rail at 1.56 times as many points. The tile's share
-  of 0.75% holds with room (0.38% at 39.7 mW).
+  would read about 2.26%, over the top's share of 2.25%. The bumps
+  therefore stand on an array of 20 µm instead of 25 µm, so that each
+  rail has one bump every 40 x 40 µm instead of 50 x 50 µm, 1.56 times
+  as many feed points; the plan's disc model puts the mesh's part of the
+  drop at about half of what it is at 50 µm. The bump map changes for
+  chip integration. The tile's share of 0.75% holds with room (0.38% at
+  39.7 mW).
 * Decisions. ``dec_*`` have 800 - 27 - 400 = 373 ps from the feeder's
   output register to the pin. Release 1.2's top at 800 ps meets them with
   +110.4 ps.
@@ -1796,11 +1812,26 @@ Hold at FF, IR drop, decisions and the FIFO
   side drains 200 M words/s, 28% more (42% more at 1.125 GHz). The
   pointer synchronizers are bounded at 800 ps. The sustained workload
   of the top bench measures the throughput at the grade's period.
+* Resets. The design review's reset-stress bench passes at 889 ps and
+  fails at 800 ps (design review, row S6), so the order in which a reset
+  reaches the two sides of a FIFO or a handshake rests somewhere on the
+  ratio of the two clocks. One candidate is the write side's reset,
+  which follows the core reset's return two core flops and a register
+  after the fabric side took it (at least 2.4 ns at 800 ps, 2.67 ns at
+  889 ps), against one fabric cycle (2.5 ns) for the read side. Taking
+  that return from the read side's own reset register, in a scratch copy,
+  did not clear the bench, so the cause is open.
 * Top channel. Release 1.1's top and the first pass of the grade left
   gcell edges over capacity at the west end of the channel between the
   tile rows and where the west strip meets the south strip. The grade's
-  top widens the channel from 2.16 to 3.24 µm and keeps each outer strip
-  at least 9.18 µm tall, so that detailed routing starts with none.
+  top widens the channel from 2.16 to 3.24 µm and places at a target
+  density of 70%, so that the feeders spread over their strip, which is
+  wider than they need at 80%. Global routing keeps 25% of M2 and M3 for
+  the cells' pin access and 15% above. The die's goal leaves the outer
+  strips at 8.64 µm, and the top's floorplan counts its taps from the
+  last placed run, since only the rows outside the macros hold them.
+  A few gcell edges stay one track over capacity after repair, each
+  with free tracks (run record The 1.25 GHz grade).
 
 Verification plan
 =================

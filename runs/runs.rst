@@ -401,3 +401,123 @@ included. Runs on provisional tile views are estimates.
      - 0
      - 7,899.5
      - release_1.2_eco
+   * - Release 1.2 tile at 800 ps (sign-off)
+     - tile
+     - sign-off
+     - -51.1
+     - -22,070
+     - +12.3
+     -
+     -
+     - 7,915
+     - release_2.0_trace
+   * - Release 1.2 top at 800 ps (sign-off)
+     - top
+     - sign-off
+     - -12.8
+     - -12.8
+     - +9.2
+     -
+     -
+     -
+     - release_2.0_trace
+   * - Grade, first pass
+     - tile
+     - final
+     - +23.2
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 8,236
+     - release_2.0_closure
+   * - Grade, first pass
+     - top
+     - final
+     - +45.8
+     - 0
+     - +10.3
+     - 46
+     - 0
+     - 107,684
+     - release_2.0_closure
+   * - Channel 3.24 µm, strips 9.18 µm, density 0.70 (scratch build)
+     - top
+     - global route
+     - +69.0
+     - 0
+     - +10.0
+     - 5
+     -
+     - 107,630
+     - release_2.0_closure
+   * - The same, reserve 15% above M3 (scratch build)
+     - top
+     - global route
+     - +44.3
+     - 0
+     - +10.0
+     - 2
+     -
+     - 107,695
+     - release_2.0_closure
+   * - Power priced twice, slack spent (scratch build)
+     - tile
+     - final
+     - +23.5
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 8,387
+     - release_2.0_closure
+   * - Power priced on the workload (scratch build)
+     - tile
+     - final
+     - +17.3
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 8,348
+     - release_2.0_closure
+   * - Output budget 550 ps, margin 12 ps, wider tile
+     - tile
+     - final
+     - +17.0
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 8,338
+     - release_2.0_closure
+   * - Output budget 565 ps, Vt recovery to 12 ps (scratch build)
+     - tile
+     - final
+     - +12.0
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - 8,451
+     - release_2.0_closure
+   * - Grade, Vt recovery to 5 ps in the functional mode (release 2.0 build)
+     - tile
+     - final
+     - +6.5
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 8,451
+     - release_2.0_closure
+   * - Grade, channel 3.24 µm, strips 8.64 µm (release 2.0 build)
+     - top
+     - final
+     - +73.4
+     - 0
+     - +10.4
+     - 7
+     - 0
+     - 108,000
+     - release_2.0_closure
