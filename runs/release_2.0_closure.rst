@@ -188,5 +188,18 @@ Over the three seeds a FIFO's Gray write pointer jumped to 0 while its read side
 delivered words differed from the model, and the handler twice took a response within 0.8 ns of its
 change. The locked top bench, whose core and fabric reset runs pass at 800 ps, does not reach these
 phases. Taking the write side's reset return from the read side's own reset register, in a scratch
-copy, did not clear the bench. The miss is listed in ``signoff/pending`` and in the design review
-(row S6); release 2.0 waits for the fix.
+copy, did not clear the bench.
+
+By the reset scheme's RTL, both directions of reset reach the write pointer first. The read side is
+reset by a fabric register one edge after its synchronized reset falls (2.5 ns), and the write
+pointer clears on the third core edge after the same reset is seen in the core domain (at least
+2.4 ns at 800 ps, 2.67 ns at 889 ps): after a core reset through the core return path, after a
+fabric reset through the fabric reset's forward path into the core. At 889 ps the write pointer
+always cleared after the read side was held; at 800 ps it can clear 0.1 ns before. The same
+``write_rst_n`` also resets the write side's synchronizer of the read pointer, which must be held
+before the read pointer clears, so one reset may not serve both ends at every clock ratio. This
+analysis points to splitting the write side's reset into its receiving end and its pointer, each
+ordered by the other side's own reset register; it has not been tried, and a change of the reset
+scheme goes to review first.
+The miss is listed in ``signoff/pending`` and in the design review (row S6); release 2.0 waits for
+the fix.
