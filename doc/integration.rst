@@ -3,55 +3,52 @@ Guangxi-VD integration notes
 =============================
 
 Guangxi-VD is delivered as one ASAP7 hard macro, ``gvd_top``, which decodes
-the eight receive ports of the PHY at 1.125 GBd per pair. It contains eight
+the eight receive ports of the PHY at 1.25 GBd per pair. It contains eight
 hardened tiles (``gvd_tile``, instances ``u_tile0`` to ``u_tile7``) and eight
 ``fakeregfile_64x64`` SRAMs, and it stands beside the front end, whose
 samples enter on its west edge. The ports, registers and protocols are
 specified in the Guangxi-VD interface document, and the derivations of the
 sizes and margins below are in the Guangxi-VD plan.
 
-Release 1.2 adds STATUS bit 1 of each tile, the clipped flag (interface,
-section The clipped flag), by a metal-only ECO on release 1.1's routed
-tile. Chip integration takes again the GDS, the Liberty models, the
-netlist of the tile and the SPEF, which ``make eco-handoff`` collects into
-``build/eco/handoff`` as ``make handoff`` does for release 1.1. The LEF of
-both levels, the pins, the outline, the supply pins and the bump feed
-points are release 1.1's, and the top's database is unchanged. Release
-1.1 (commit 4973ee1) and release 1.0 (commit 3df968d) stay buildable from
-their commits, and release 1.2's own checkout still builds release 1.1's
-databases first, since the ECO starts from them. Unless a figure names
-another source, it comes from release 1.1's ``make signoff`` run or its
-hand-off views; the ECO moves the figures below only where a release 1.2
-figure is given. Figures that rest on the SRAM's typical-only model or on
-the 2 mW assumed for each SRAM are marked as estimates.
+These notes describe release 2.0, the 1.25 GHz grade. Unless a figure names
+another source, it comes from release 2.0's ``make signoff`` run or its
+hand-off views. Figures that rest on the SRAM's typical-only model or on
+the 2 mW assumed for each SRAM are marked as estimates. Releases 1.0 to 1.2
+stay buildable from their commits.
 
-Release 1.2
+Release 2.0
 ===========
+
+Every port behaves in the functional mode as in release 1.2, cycle for
+cycle, with ``clk_core`` at 800 ps. The layout of both levels is new, so
+chip integration takes every view again.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - View
+   * - Item
      - What changed
-   * - GDS
-     - The tile's layout holds the ECO's wires and vias on M2 to M6; every
-       cell keeps its master and place, fill included. The top's GDS merges
-       the ECO tile into all eight placements
-   * - Liberty
-     - Written again from the ECO tile and from the top with the ECO tile's
-       models. Release 1.2's top SS and FF models are committed under
-       ``views/release_1.2`` (``make eco-views-of-record``)
-   * - Netlist
-     - ``gvd_tile.v`` connects 15 spare gates and 6 spare flops; ``gvd_top.v``
-       is unchanged
-   * - LEF, pins, SDC
-     - Unchanged. The ECO checks that the tile's LEF written from its
-       database equals release 1.1's
+   * - Clock
+     - ``clk_core`` at 800 ps (1.25 GHz) with the same uncertainty and
+       OCV; ``clk_fabric`` and scan shift as before. The chip's tree must
+       balance the macro's clock pins by the new insertion figures
+       (section Clocks)
+   * - Timing views
+     - New SS, TT and FF Liberty of both levels. The tile's data outputs
+       now leave 565 ps outside the tile (the scan outputs 500 ps)
+   * - Outline and pins
+     - A new outline (section Outline and pins); the pins keep their
+       edges, layers and order, at new positions
+   * - Bumps
+     - One bump a rail every 40 x 40 µm on a 20 µm site array, against 50
+       x 50 µm on 25 µm, for the higher current (section Layers and power)
    * - Scan
-     - Chain 5 of each tile holds the flag's six flops and is 497 flops
-       long (491 in release 1.1), so top chains through ``scan_out[8t+5]``
-       shift six cycles longer
+     - Chains placed and stitched again: each tile has four chains of 492
+       flops and four of 491 (release 1.2: 491, 497 in chain 5). The
+       chains belong to this netlist, and scan patterns are made again
+   * - GDS, LEF, netlists, SPEF
+     - All new, from the new layouts
 
 Hand-off views
 ==============
@@ -105,7 +102,7 @@ built, with Liberty figures within 1% or 0.5 ps.
 Outline and pins
 ================
 
-The macro is a rectangle of 385.344 x 296.460 µm (114,239 µm², 1.300:1),
+The macro is a rectangle of 394.416 x 303.480 µm (119,698 µm², 1.300:1),
 with its core at 1.296 µm from the west and east edges and 1.080 µm from the
 south and north edges. The origin is the south-west corner. The 1,113 signal
 pins are shapes of 0.024 x 0.400 µm at the edge, and the positions below
@@ -120,26 +117,27 @@ are pin centres. The LEF of the hand-off is the reference for each position.
      - Pins
    * - West
      - M4
-     - ``smp_*`` and ``dec_*``, 46 pins a port on a 0.720 µm pitch, port 0
-       at the south, from y = 11.004 to 288.156 µm. Each port's group
+     - ``smp_*`` and ``dec_*``, 46 pins a port on a 0.768 µm pitch (0.720
+       µm for port 3), port 0 at the south, from y = 10.380 to 296.316 µm.
+       Each port's group
        stands beside the tile that it feeds, ports 0 to 3 in the southern
        half
    * - East
      - M4
      - ``dat_*``, 66 pins a port on a 0.384 µm pitch, port 0 at the south,
-       from y = 38.268 to 259.788 µm, beside the SRAM column
+       from y = 40.428 to 261.948 µm, beside the SRAM column
    * - North
      - M5
      - ``cfg_in_*`` and ``cfg_out_*`` (68 pins), then ``rst_fabric_n`` and
-       ``clk_fabric`` at the east end, on a 0.816 µm pitch from x = 327.276
-       to 383.580 µm
+       ``clk_fabric`` at the east end, on a 0.816 µm pitch from x = 335.916
+       to 392.220 µm
    * - South
      - M5
      - ``clk_core`` (x = 1.020 µm), ``rst_core_n`` and ``scan_en`` at the
        west end. ``scan_in`` and ``scan_out`` of the tile chains in four
-       groups of 32 below the tile columns, 2.736 µm apart, and the top's own
+       groups of 32 below the tile columns, 2.784 µm apart, and the top's own
        chains (bits 64 to 71) at the east end, 0.768 µm apart from
-       x = 372.444 to 383.964 µm
+       x = 381.516 to 393.036 µm
 
 The front end should stand against the west edge, because the sample and
 decision budgets assume 4 fF loads and short wires.
@@ -154,18 +152,18 @@ from outside the outline.
 
 The supply nets are ``VDD`` and ``VSS``. Their pins are the M9 straps of the
 macro's mesh, 1.4 µm wide and running north to south from y = 1.071 µm to
-295.530 µm (VDD) and 295.389 µm (VSS). Each rail has a strap every 5 µm, and
-the two rails stand 2.5 µm apart (76 VDD and 77 VSS straps).
+302.409 µm (VDD) and 303.030 µm (VSS). Each rail has a strap every 5 µm, and
+the two rails stand 2.5 µm apart (78 VDD and 79 VSS straps).
 
 The IR analysis feeds each rail only at bump sites on its M9 straps, and the
-chip must supply both rails at those sites. The sites lie on a 15 x 12
-array at 25 µm, centred on the die, and every other site carries a 16 µm
-pad. The outer pads stand 9.7 µm inside the west and east edges and 2.7 µm
+chip must supply both rails at those sites. The sites lie on a 19 x 15
+array at 20 µm, centred on the die, and every other site carries a 16 µm
+pad. The outer pads stand 9.2 µm inside the west and east edges and 3.7 µm
 inside the south and north edges. The rails alternate along each column, so
-each rail has one bump for each 50 x 50 µm (45 VDD and 45 VSS). A VDD pad
-lands on four M9 straps of its rail and a VSS pad on three, and the
-analysis feeds each of them at three points under the pad, 540 VDD and 405
-VSS feed points. Their coordinates stand in the top's sign-off
+each rail has one bump for each 40 x 40 µm (71 VDD and 72 VSS). Release 1.2
+had one for each 50 x 50 µm on a 25 µm array. The analysis feeds each pad
+at three points under it on every M9 strap of its rail that it covers,
+852 VDD and 648 VSS feed points. Their coordinates stand in the top's sign-off
 configuration (``signoff/gvd_top.toml``, ``power.sources``), which ``make
 top-bumps`` writes from the floorplan.
 
@@ -179,16 +177,14 @@ chip's grid up to the pads belongs to the chip's budget.
 =====  ==============  ===================  ==========
 Rail   Tile (0.75%)    Top (2.25%)          Sum (3%)
 =====  ==============  ===================  ==========
-VDD    0.379%          1.97% (13.8 mV)      2.35%
-VSS    0.362%          1.84% (12.9 mV)      2.20%
+VDD    0.422%          1.59% (11.1 mV)      2.01%
+VSS    0.425%          1.73% (12.1 mV)      2.16%
 =====  ==============  ===================  ==========
 
-The top's worst VDD point is the FIFO of port 1 beside the SRAM column, and
-its worst VSS point the FIFO of port 4 there. Both top figures are
-estimates, because the SRAMs' current comes from their typical-only model
-and the assumed 2 mW each. They come from the top's IR check run again with
-the feed points of release 1.1's outline (``make top-bumps``), after the
-first run had read those of release 1.0.
+Both top figures are estimates, because the SRAMs' current comes from their
+typical-only model and the assumed 2 mW each. Release 1.2's top read 1.97%
+and 1.84% with one bump a rail every 50 µm; the grade draws more current
+and feeds each rail at 1.56 times as many points.
 
 Clocks
 ======
@@ -212,48 +208,49 @@ port registers, which the port budgets count from.
    * - Clock
      - Corner
      - Pin to registers, min to max (model)
-     - Mean arrival at port registers (sign-off)
-     - Port registers off the mean (sign-off)
+     - Arrival at the port register nearest the mean (sign-off)
+     - Port registers off the mean (sign-off's clocks check, passed)
    * - clk_core
      - SS
-     - 456.7 to 507.0 ps
-     - 507.9 ps
-     - 13.1 ps (limit 44.45 ps)
+     - 461.2 to 524.9 ps
+     - 521.9 ps
+     - within the limit (figure not read)
    * - clk_core
      - TT
-     - 358.4 to 398.6 ps
-     - 401.4 ps
-     - 12.7 ps
+     - 358.7 to 412.7 ps
+     - 411.3 ps
+     - within the limit (figure not read)
    * - clk_core
      - FF
-     - 299.6 to 335.9 ps
-     - 339.5 ps
-     - 13.4 ps
+     - 298.0 to 347.6 ps
+     - 347.1 ps
+     - within the limit (figure not read)
    * - clk_fabric
      - SS
-     - 241.7 to 273.3 ps
-     - 258.4 ps
-     - 21.9 ps (limit 125 ps)
+     - 218.8 to 237.9 ps
+     - 240.1 ps
+     - within the limit (figure not read)
    * - clk_fabric
      - TT
-     - 184.3 to 208.3 ps
-     - 195.9 ps
-     - 17.3 ps
+     - 170.7 to 187.0 ps
+     - 187.0 ps
+     - within the limit (figure not read)
    * - clk_fabric
      - FF
-     - 150.8 to 170.8 ps
-     - 160.3 ps
-     - 16.7 ps
+     - 142.5 to 157.5 ps
+     - 156.8 ps
+     - within the limit (figure not read)
 
 Across the hierarchy, the flat timing check (``make flat-timing-top``) of
-the same layout gives 537.9 ps of insertion from ``clk_core`` to the latest
-register and 39.1 ps of skew, late at SS with the constraints' 5% derates,
+the same layout gives 555.6 ps of insertion from ``clk_core`` to the latest
+register and 44.5 ps of skew, late at SS with the constraints' 5% derates,
 against the specification's 650 ps and 120 ps. At SS the minimum period of
-``clk_core`` is 858.8 ps inside a tile (the tile's model) and 796.1 ps over
-the top's own registers (the top's model), against 889 ps. The top's model
+``clk_core`` is 797.2 ps inside a tile (the tile's model) and 709.0 ps over
+the top's own registers (the top's model), against 800 ps. The top's model
 does not carry the tile's figure, so a chip timed with it alone does not
-see the tiles' limit. The SS model's minimum period of ``clk_fabric`` is
-1,547.4 ps against 2.5 ns. In the shift mode both clocks run at 10 ns.
+see the tiles' limit, which leaves 2.8 ps. The SS model's minimum period of
+``clk_fabric`` is 1,432.5 ps against 2.5 ns. In the shift mode both clocks
+run at 10 ns.
 
 Port budgets and constraints
 ============================
