@@ -94,8 +94,8 @@ set_max_delay 800 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_core_sy
 set_false_path -hold -from [get_cells {u_reset_ctrl.u_core_sync.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_core_to_fabric.capture_n*}]
 set_max_delay 800 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_fabric_sync.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_fabric_to_core.capture_n*}]
 set_false_path -hold -from [get_cells {u_reset_ctrl.u_fabric_sync.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_fabric_to_core.capture_n*}]
-set_max_delay 800 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_core_to_fabric.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_core_return.capture_n*}]
-set_false_path -hold -from [get_cells {u_reset_ctrl.u_core_to_fabric.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_core_return.capture_n*}]
+set_max_delay 800 -ignore_clock_latency -from [get_cells {u_reset_ctrl.fabric_held_n*}] -to [get_cells {u_reset_ctrl.u_core_return.capture_n*}]
+set_false_path -hold -from [get_cells {u_reset_ctrl.fabric_held_n*}] -to [get_cells {u_reset_ctrl.u_core_return.capture_n*}]
 set_max_delay 800 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_fabric_to_core.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_fabric_return.capture_n*}]
 set_false_path -hold -from [get_cells {u_reset_ctrl.u_fabric_to_core.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_fabric_return.capture_n*}]
 

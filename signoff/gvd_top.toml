@@ -105,10 +105,10 @@ from = [
     "u_agent*.acknowledge_toggle*",
     "u_reset_ctrl.u_core_sync.rst_out_n*",
     "u_reset_ctrl.u_fabric_sync.rst_out_n*",
-    "u_reset_ctrl.u_core_to_fabric.rst_out_n*",
+    "u_reset_ctrl.fabric_held_n*",
     "u_reset_ctrl.u_fabric_to_core.rst_out_n*",
 ]
-reason = "Gray-coded FIFO word pointers, the configuration request and acknowledge toggles, and each domain's synchronized reset into the other domain, each through a two-flop synchronizer"
+reason = "Gray-coded FIFO word pointers, the configuration request and acknowledge toggles, each domain's synchronized reset into the other domain, and the fabric's held-reset register returned to the core domain, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
