@@ -669,7 +669,19 @@ does not depend on the period; the FIFO drains 200 M words/s against
 The review's IR arithmetic (about 2.28% at the top with bumps every
 50 µm) led to the pitch of 40 µm in the plan. The design review's
 reset-stress bench, run at 800 ps, later found a fault that the review
-had not (row S6); it is open.
+had not (row S6); it is fixed in the grade's RTL. The fix was reviewed
+again, on the specification, the change and the plan's section Reset
+structure, by reasoning from the RTL and by directed and swept
+simulations in a scratch folder: the reset-stress bench at seeds 1 to 40,
+pulses of the minimum 20 ns at 800, 850 and 889 ps, resets released and
+asserted again within 0 to 20 ns, core periods from 820 to 880 ps, a full
+FIFO with its overflow flag set through each kind of reset, and the ports
+of the old and the new RTL side by side with no reset. No run within the
+specification failed. Pulses of 12 ns or more passed and pulses of 9 ns or
+less lost data words, against the specification's minimum of 20 ns. The
+review found one weakness of the bench (row S7) and a comment in the reset
+controller that said "at least one fabric edge after" where the two
+registers fall on the same edge (corrected).
 
 .. list-table::
    :header-rows: 1
@@ -755,10 +767,44 @@ had not (row S6); it is open.
        same RTL, so the reset scheme's order rests somewhere on the
        ratio of the two clocks
      - high
-     - Open. Taking the write side's reset from the read side's own
-       reset register, in a scratch copy, did not clear it, so the cause
-       is not yet found. Release 2.0 waits for a change of the reset
-       scheme, reviewed again
-     - ``reset_stress_1`` to ``reset_stress_3`` of ``make
-       review-tests``, failing at 800 ps (listed in ``signoff/pending``),
-       passing at 889 ps on the same RTL
+     - Fixed in the RTL (commit a312d30). The cause: the write side's
+       reset also took the fabric reset as seen in the core domain, and
+       the core's return path started from the core reset as seen in the
+       fabric domain, so both reached the write pointer and the
+       acknowledge and response registers without waiting for the
+       fabric's receiving ends (the earlier scratch change had left the
+       first of these in place). The core's return path now starts from
+       ``fabric_held_n``, a fabric register that falls with the read
+       sides' resets and the handler's view of a core reset; the
+       acknowledge, response and write-pointer resets come from that path
+       alone; each FIFO's write side is held at once by ``write_rst_n``
+       and cleared later by ``write_clear_n`` (Guangxi-VD plan, section
+       Reset structure)
+     - ``reset_stress_1`` to ``reset_stress_3`` of ``make review-tests``
+       pass at 800 ps on the fixed RTL (0 mismatches; 19,805 to 23,427
+       words and 1,396 to 1,791 responses a seed) and fail with ``+bad``
+       (``make review-bad-inputs``); on the first build's RTL they
+       failed. Run once more, outside CI, from a scratch list: seeds 4 to
+       11 at 800 ps and seeds 1 to 3 with the bench's period set to
+       889 ps, all passed; a monitor added to the bench holds a
+       FIFO's write side, from the second core edge of its hold, to no
+       SRAM write, no overflow event and no pointer change, and fails on
+       a copy of the FIFO whose write side ignores the hold
+   * - S7
+     - The reset-stress bench's word check. After a reset the bench took
+       the earliest run of decoded bytes that matches a word. When the
+       last byte before the reset equals the first bytes after it, the
+       first word was pinned one byte early and every later word of the
+       port failed: seen in the review's sweep copy of the bench (seed 212
+       at 889 ps, with a reset asserted again within 6 ns of a release),
+       ``word from byte 15549 offered after a reset that ended at byte
+       15550``, where bytes 15549 to 15557 were all 0x00. A false
+       failure of the bench, not of the design
+     - low
+     - After a reset, an unaligned word is first looked for among the
+       bytes decoded after the reset, and only then from where the last
+       word ended
+     - ``reset_stress_1`` to ``reset_stress_3`` pass with the changed
+       check and fail with ``+bad`` (``make review-tests``, ``make
+       review-bad-inputs``); the sweep copy's seed 212 passed with the
+       same change

@@ -663,15 +663,33 @@ Reset structure
 
 * The synchronizer flops take the reset only as data and have no reset of
   their own.
-* A return path takes each domain's reset, as seen in the other domain,
-  back into its own domain through one more synchronizer. The sending end
-  of each toggle pair, of the write pointer and of the broadcast request
-  word is cleared from the return path, so it changes only once the
-  receiving end is already held in reset. The read pointer is cleared by
-  the read side's own reset. The write side enters reset first, because
-  the pointer changes two ``clk_fabric`` edges after the read side's reset
-  and the write side's reset takes at most four ``clk_core`` edges. The round trip needs about 4
-  ``clk_fabric`` cycles of reset, which the minimum of 8 covers.
+* A return path takes each domain's reset back into its own domain
+  through one more synchronizer, and the sending end of each handshake
+  and pointer is cleared from it, so that it changes only once its
+  receiving end is already held in reset. The fabric's return path
+  starts from the fabric reset as seen in the core domain, which holds
+  the agents at once, and clears the request toggles and the broadcast
+  request word. The core's return path starts from a fabric register,
+  ``fabric_held_n``, that falls on the same ``clk_fabric`` edge as the
+  FIFO read sides' resets and the handler's view of a core reset, and no
+  earlier than the handler's own reset; it clears the acknowledge
+  toggles, the responses and the FIFO write pointers. Each sending end
+  thus changes two or more edges of its own clock after its receiving
+  end is held, whatever the ratio of the two clocks.
+* Each FIFO's write side has two resets. ``write_rst_n``, taken from the
+  core reset and from the fabric reset as seen in the core domain, holds
+  the write side at once (no SRAM write, no pointer step, no overflow
+  event) and clears its synchronized copy of the read pointer.
+  ``write_clear_n``, from the core's return path, clears the write
+  pointer and the rest of the write side. The read pointer is cleared by
+  the read side's own reset, one ``clk_fabric`` edge after that reset
+  falls. By then the write side is held: ``write_rst_n`` falls one
+  ``clk_core`` edge after a core reset reaches the core domain, long
+  before the read side hears of it, and within four ``clk_core`` edges of
+  a fabric reset, against two ``clk_fabric`` edges for the read pointer,
+  which holds for any ``clk_core`` period under 1.25 ns. The round trip
+  needs about 4 ``clk_fabric`` cycles of reset, which the minimum of 8
+  covers.
 * The synchronized resets are registered once more, in one copy for each
   region that they reach (tiles, feeders, deskew registers, agents,
   handshakes, decoded byte registers, FIFO write and read sides, FIFO
@@ -1812,15 +1830,17 @@ Hold at FF, IR drop, decisions and the FIFO
   side drains 200 M words/s, 28% more (42% more at 1.125 GHz). The
   pointer synchronizers are bounded at 800 ps. The sustained workload
   of the top bench measures the throughput at the grade's period.
-* Resets. The design review's reset-stress bench passes at 889 ps and
-  fails at 800 ps (design review, row S6), so the order in which a reset
-  reaches the two sides of a FIFO or a handshake rests somewhere on the
-  ratio of the two clocks. One candidate is the write side's reset,
-  which follows the core reset's return two core flops and a register
-  after the fabric side took it (at least 2.4 ns at 800 ps, 2.67 ns at
-  889 ps), against one fabric cycle (2.5 ns) for the read side. Taking
-  that return from the read side's own reset register, in a scratch copy,
-  did not clear the bench, so the cause is open.
+* Resets. The first build of the grade failed the design review's
+  reset-stress bench at 800 ps (design review, row S6): the core's return
+  path started from the core reset as seen in the fabric domain, and the
+  write side's reset also took the fabric reset as seen in the core
+  domain directly, so a FIFO's write pointer could clear three
+  ``clk_core`` edges (2.4 ns at 800 ps) after that point while the read
+  side was held one ``clk_fabric`` edge (2.5 ns) after it; the
+  acknowledge toggles and responses had the same race with the handler.
+  The grade starts the core's return path from ``fabric_held_n`` and
+  splits each FIFO's write-side reset in two (section Reset structure),
+  so that the order no longer rests on the ratio of the clocks.
 * Top channel. Release 1.1's top and the first pass of the grade left
   gcell edges over capacity at the west end of the channel between the
   tile rows and where the west strip meets the south strip. The grade's

@@ -203,3 +203,23 @@ ordered by the other side's own reset register; it has not been tried, and a cha
 scheme goes to review first.
 The miss is listed in ``signoff/pending`` and in the design review (row S6); release 2.0 waits for
 the fix.
+
+The fix (commit a312d30) follows that analysis. The core's return path now samples
+``fabric_held_n``, a fabric register that falls on the same ``clk_fabric`` edge as the read sides'
+resets and the handler's view of a core reset; the acknowledge toggles, the responses and a new
+``write_clear_n`` come from that return path alone, without the fabric reset's forward path; each
+FIFO's write side is held at once by ``write_rst_n`` (core reset, or the fabric reset as seen in the
+core domain) and its pointer cleared later by ``write_clear_n`` (plan, section Reset structure). The
+first scratch change had moved the return path but left the forward path in the write side's reset,
+which is why it did not clear the bench. Runs on the fixed RTL (``make review-tests`` on lists of
+the reset-stress rows, outside CI)::
+
+    seed 1: 30 resets, 1413 requests, 1396 responses (26 reset errors), 19805 words, 0 mismatches
+    seed 2: 30 resets, 1808 requests, 1791 responses (41 reset errors), 23427 words, 0 mismatches
+    seed 3: 30 resets, 1684 requests, 1665 responses (36 reset errors), 21037 words, 0 mismatches
+
+Seeds 4 to 11 at 800 ps and seeds 1 to 3 with the bench's period set to 889 ps passed too, and each
+of the three listed runs fails with ``+bad``. The change is in the top only: the tile's RTL, netlist
+and layout are unchanged, and the top was rebuilt from synthesis on the same tile. Its flow read
++48.6 ps of setup and +10.1 ps of hold after the repair stage (first build +73.4 / +10.4 ps), and its
+global route left 6 gcell edges over capacity before repair and 7 after (first build 3 and 7).

@@ -190,10 +190,19 @@ module reset_stress_tb;
     int step;
     logic [63:0] run;
     step = aligned[p] ? 8 : 1;
-    for (index = search_from[p]; index + 8 <= history[p].size(); index += step) begin
-      for (int b = 0; b < 8; b++) run[8 * b +: 8] = history[p][index + b];
-      if (run === word) break;
-    end
+    index = history[p].size();
+    // After an episode an unaligned word is first looked for among the bytes decoded after it, so that
+    // a byte from before the reset that equals the first bytes after it does not take the match.
+    if (!aligned[p] && episode_rise >= 0.0 && first_seen > episode_rise && release_mark[p] > search_from[p])
+      for (index = release_mark[p]; index + 8 <= history[p].size(); index++) begin
+        for (int b = 0; b < 8; b++) run[8 * b +: 8] = history[p][index + b];
+        if (run === word) break;
+      end
+    if (index + 8 > history[p].size())
+      for (index = search_from[p]; index + 8 <= history[p].size(); index += step) begin
+        for (int b = 0; b < 8; b++) run[8 * b +: 8] = history[p][index + b];
+        if (run === word) break;
+      end
     if (index + 8 > history[p].size()) begin
       report($sformatf("port %0d: word %016h is no run of decoded bytes from byte %0d", p, word, search_from[p]));
       return;
@@ -376,6 +385,44 @@ module reset_stress_tb;
         dut.u_cfg_handler.rst_n === 1'b1 &&
         $realtime - response_changed[p] < CROSSING_BOUND)
       report($sformatf("handler takes the response of port %0d %0.3f ns after it changed", p, $realtime - response_changed[p]));
+  end
+
+  // HELD WRITE SIDES
+  // From the second core edge of a hold (write_rst_n low, write_clear_n high), a FIFO's write side must
+  // not write its SRAM, raise an overflow event or change the write pointer that the read side receives.
+  logic [7:0] held_now;
+  logic [7:0] held_last = '0;
+  logic [7:0] held_two = '0;
+  logic [7:0] sram_write;
+  logic [7:0] overflow_now;
+  logic [55:0] write_gray_now;
+  logic [55:0] write_gray_last = '0;
+
+  assign held_now = {!dut.u_fifo7.write_rst_n && dut.u_fifo7.write_clear_n, !dut.u_fifo6.write_rst_n && dut.u_fifo6.write_clear_n,
+                     !dut.u_fifo5.write_rst_n && dut.u_fifo5.write_clear_n, !dut.u_fifo4.write_rst_n && dut.u_fifo4.write_clear_n,
+                     !dut.u_fifo3.write_rst_n && dut.u_fifo3.write_clear_n, !dut.u_fifo2.write_rst_n && dut.u_fifo2.write_clear_n,
+                     !dut.u_fifo1.write_rst_n && dut.u_fifo1.write_clear_n, !dut.u_fifo0.write_rst_n && dut.u_fifo0.write_clear_n};
+  assign sram_write = {dut.u_fifo7.sram_write_enable, dut.u_fifo6.sram_write_enable, dut.u_fifo5.sram_write_enable,
+                       dut.u_fifo4.sram_write_enable, dut.u_fifo3.sram_write_enable, dut.u_fifo2.sram_write_enable,
+                       dut.u_fifo1.sram_write_enable, dut.u_fifo0.sram_write_enable};
+  assign overflow_now = {dut.u_fifo7.overflow_event, dut.u_fifo6.overflow_event, dut.u_fifo5.overflow_event,
+                         dut.u_fifo4.overflow_event, dut.u_fifo3.overflow_event, dut.u_fifo2.overflow_event,
+                         dut.u_fifo1.overflow_event, dut.u_fifo0.overflow_event};
+  assign write_gray_now = {dut.u_fifo7.write_gray, dut.u_fifo6.write_gray, dut.u_fifo5.write_gray, dut.u_fifo4.write_gray,
+                           dut.u_fifo3.write_gray, dut.u_fifo2.write_gray, dut.u_fifo1.write_gray, dut.u_fifo0.write_gray};
+
+  always @(posedge clk_core) begin
+    #0.05;
+    for (int p = 0; p < PORTS; p++)
+      if (judged && held_two[p] && held_now[p]) begin
+        if (sram_write[p] === 1'b1) report($sformatf("port %0d: SRAM written while the write side is held", p));
+        if (overflow_now[p] === 1'b1) report($sformatf("port %0d: overflow event while the write side is held", p));
+        if (write_gray_now[7 * p +: 7] !== write_gray_last[7 * p +: 7])
+          report($sformatf("port %0d: write pointer changed while the write side is held", p));
+      end
+    write_gray_last = write_gray_now;
+    held_two = held_last & held_now;
+    held_last = held_now;
   end
 
   // RESETS

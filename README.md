@@ -18,15 +18,16 @@ changes only the implementation. Synthesis and repair work against 800 ps, the r
 spare slack back as slower Vt, both levels have a new floorplan, and the top has a finer bump array
 (plan, section The 1.25 GHz grade; run records `runs/release_2.0_trace.rst` and
 `runs/release_2.0_closure.rst`). The plan was reviewed before the grade's sign-off
-(`doc/design_review.rst`, rows S3 to S5). The working build's tile signs off at 800 ps (SIGNOFF PASS,
-`runs/release_2.0_signoff.rst`), and the top's run passed all 24 checks that had finished when this
-was written, with its sampled DRC still running. The design review's reset-stress benches fail at
-the grade's clock ratio, where they passed at 889 ps (Open items, row S6), so release 2.0 is not
-released, and no fresh-clone sign-off or release run has been made. Chip integration will take again the clock, the
+(`doc/design_review.rst`, rows S3 to S5). The first build failed the design review's reset-stress benches at the grade's
+clock ratio (row S6); the reset controller and the FIFO's write side were changed (commit `a312d30`,
+reviewed again, rows S6 and S7), and the top was built again on the same tile. The release's
+sign-off runs are recorded in `runs/release_2.0_signoff.rst`. Chip integration will take again the clock, the
 timing views, the outline, the pins and the bump map (`doc/integration.rst`).
 
 **RTL freeze.** The grade's RTL froze with its first full pass at both levels (commit `5f22d52`), on
-which the flow met 800 ps at both levels without a change of the RTL. Releases 1.0 to 1.2 build from
+which the flow met 800 ps at both levels without a change of the RTL. One change followed, for a failing test: the reset
+scheme of the top's reset controller and FIFO write sides (commit `a312d30`, design review row S6);
+the tile's RTL is unchanged since the freeze. Releases 1.0 to 1.2 build from
 their own commits.
 
 ## Targets and results
@@ -164,17 +165,8 @@ Only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-`signoff/pending` lists one miss of the project's own tests:
-
-- The design review's reset-stress benches (`reset_stress_1` to `reset_stress_3`, run by `make
-  review-tests` and in CI) fail with `clk_core` at 800 ps; they passed at 889 ps. Under random resets
-  of either domain a FIFO's Gray write pointer jumps to 0 while its read side still runs (81 times
-  over the three seeds), 84 delivered words differ from the model, and the configuration handler twice
-  takes an agent's response within 0.8 ns of its change. The reset scheme's ordering rests on the
-  ratio of the two clocks, and taking the core return path from the read side's reset register alone
-  did not clear it. The locked top bench, whose reset runs pass at 800 ps, does not reach these
-  phases. Release 2.0 waits for the fix, which is a change of the RTL and needs the review of row
-  S5's kind again.
+`signoff/pending` lists nothing. The design review's reset-stress benches, which failed at 800 ps on
+the grade's first build, pass on the changed reset scheme (design review, rows S6 and S7).
 
 These weaknesses are known and written down:
 
