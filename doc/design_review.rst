@@ -710,8 +710,9 @@ registers fall on the same edge (corrected).
        to the budget: the required time at each tile pin from the top's
        worst path against period + mean clock arrival - 27 ps - budget.
        On release 2.0's build every bus of every instance meets it, the
-       worst needing 507.2 ps (tile 2's ``dec_symbol``; 88 items of the
-       flat check met, working build of commit a392b4e). Its bad inputs
+       worst needing 495.9 ps (tile 0's ``dat_byte``; 88 items of the
+       flat check met, build of commit c1e2dd9; the grade's first top
+       build needed up to 507.2 ps). Its bad inputs
        fail: a budget of 400 ps (at 500 ps six buses of the first build
        failed), a tile output left open, a bus with no pin and a missing
        figure (``make bad-input-checks-top``)
@@ -732,8 +733,8 @@ registers fall on the same edge (corrected).
        goal at 62% (run record The 1.25 GHz grade)
      - The floorplan check (``make floorplan-check-tile``,
        ``floorplan-check-top``) and sign-off's goals on the grade's
-       build (working build of commit a392b4e): tile 67.9% after routing
-       (68.4% with spare cells), die 12,616 µm² against 12,740; top 62.7%
+       build (commit c1e2dd9): tile 67.9% after routing
+       (68.4% with spare cells), die 12,616 µm² against 12,740; top 62.8%
        (63.3%), die 119,698 µm² against 119,950. The top's global route
        leaves 7 gcell edges one track over capacity (open item)
    * - S5
@@ -750,8 +751,8 @@ registers fall on the same edge (corrected).
        integration notes give the grade's chain lengths
      - ``make scan-check-tile`` and ``scan-check-top`` shift through
        every chain of the grade's netlists with the lengths of its DEF:
-       passed on the working build of commit a392b4e (8 chains of up to
-       492 flops at the tile, 72 of up to 988 at the top, 128 bits each
+       passed on the build of commit c1e2dd9 (8 chains of up to
+       492 flops at the tile, 72 of up to 989 at the top, 128 bits each
        compared). Shifted against release 1.2's chain description
        (chain 5 of 497), the tile's check fails (``make
        bad-input-checks-tile``)

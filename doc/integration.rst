@@ -209,47 +209,47 @@ port registers, which the port budgets count from.
      - Corner
      - Pin to registers, min to max (model)
      - Arrival at the port register nearest the mean (sign-off)
-     - Port registers off the mean (sign-off's clocks check, passed)
+     - Port registers off the mean, worst (sign-off's clocks check)
    * - clk_core
      - SS
-     - 461.2 to 524.9 ps
-     - 521.9 ps
-     - within the limit (figure not read)
+     - 479.7 to 556.0 ps
+     - 550.3 ps
+     - 18.5 ps, 0 of 380 over 40 ps
    * - clk_core
      - TT
-     - 358.7 to 412.7 ps
-     - 411.3 ps
-     - within the limit (figure not read)
+     - 368.9 to 437.7 ps
+     - 428.0 ps
+     - 16.0 ps, 0 of 380 over 40 ps
    * - clk_core
      - FF
-     - 298.0 to 347.6 ps
-     - 347.1 ps
-     - within the limit (figure not read)
+     - 304.4 to 368.7 ps
+     - 357.7 ps
+     - 14.6 ps, 0 of 380 over 40 ps
    * - clk_fabric
      - SS
-     - 218.8 to 237.9 ps
-     - 240.1 ps
-     - within the limit (figure not read)
+     - 307.5 to 327.6 ps
+     - 329.6 ps
+     - 5.2 ps, 0 of 710 over 125 ps
    * - clk_fabric
      - TT
-     - 170.7 to 187.0 ps
-     - 187.0 ps
-     - within the limit (figure not read)
+     - 242.5 to 265.0 ps
+     - 261.2 ps
+     - 7.2 ps, 0 of 710 over 125 ps
    * - clk_fabric
      - FF
-     - 142.5 to 157.5 ps
-     - 156.8 ps
-     - within the limit (figure not read)
+     - 203.4 to 227.7 ps
+     - 221.9 ps
+     - 10.2 ps, 0 of 710 over 125 ps
 
 Across the hierarchy, the flat timing check (``make flat-timing-top``) of
-the same layout gives 555.6 ps of insertion from ``clk_core`` to the latest
-register and 44.5 ps of skew, late at SS with the constraints' 5% derates,
+the same layout gives 591.0 ps of insertion from ``clk_core`` to the latest
+register and 59.6 ps of skew, late at SS with the constraints' 5% derates,
 against the specification's 650 ps and 120 ps. At SS the minimum period of
-``clk_core`` is 797.2 ps inside a tile (the tile's model) and 709.0 ps over
+``clk_core`` is 797.2 ps inside a tile (the tile's model) and 751.4 ps over
 the top's own registers (the top's model), against 800 ps. The top's model
 does not carry the tile's figure, so a chip timed with it alone does not
 see the tiles' limit, which leaves 2.8 ps. The SS model's minimum period of
-``clk_fabric`` is 1,432.5 ps against 2.5 ns. In the shift mode both clocks
+``clk_fabric`` is 1,603.8 ps against 2.5 ns. In the shift mode both clocks
 run at 10 ns.
 
 Port budgets and constraints

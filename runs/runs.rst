@@ -511,7 +511,7 @@ included. Runs on provisional tile views are estimates.
      - 0
      - 8,451
      - release_2.0_closure
-   * - Grade, channel 3.24 µm, strips 8.64 µm (release 2.0 build)
+   * - Grade, channel 3.24 µm, strips 8.64 µm (first build)
      - top
      - final
      - +73.4
@@ -520,4 +520,14 @@ included. Runs on provisional tile views are estimates.
      - 7
      - 0
      - 108,000
+     - release_2.0_closure
+   * - Grade, reset scheme at any clock ratio (release 2.0)
+     - top
+     - final
+     - +48.6
+     - 0
+     - +10.1
+     - 7
+     - 0
+     - 108,100
      - release_2.0_closure

@@ -10,7 +10,7 @@ configuration on a 400 MHz fabric clock. The hard macro is built on ASAP7.
 
 <img src="runs/gvd_top_final.png" width="480" alt="Routed top: two rows of four tiles, the feeder strip on the west edge and the SRAM column on the east edge">
 
-**Status: release 2.0, the 1.25 GHz grade, built and not yet released.** The grade runs `clk_core` at
+**Status: release 2.0, the 1.25 GHz grade, released at commit `c1e2dd9`.** The grade runs `clk_core` at
 800 ps (1.25 GHz) at SS, 0.63 V, 100 C, so that each port decodes 10 Gb/s, and every port is to
 behave as in release 1.2 in every cycle of the functional mode, the clipped flag of STATUS bit 1
 included (`doc/interface.rst`). The RTL is release 1.2's with the flag written in, and the grade
@@ -20,8 +20,10 @@ spare slack back as slower Vt, both levels have a new floorplan, and the top has
 `runs/release_2.0_closure.rst`). The plan was reviewed before the grade's sign-off
 (`doc/design_review.rst`, rows S3 to S5). The first build failed the design review's reset-stress benches at the grade's
 clock ratio (row S6); the reset controller and the FIFO's write side were changed (commit `a312d30`,
-reviewed again, rows S6 and S7), and the top was built again on the same tile. The release's
-sign-off runs are recorded in `runs/release_2.0_signoff.rst`. Chip integration will take again the clock, the
+reviewed again, rows S6 and S7), and the top was built again on the same tile. At commit
+`c1e2dd9`, from a fresh clone with an empty build folder, `make signoff SIGNOFF_ARGS=--record` gave
+SIGNOFF PASS at both levels with every own check passing, `signoff run --release` gave SIGNOFF PASS
+on each configuration, and CI passed in 27.4 minutes on an idle machine (`runs/release_2.0_signoff.rst`). Chip integration will take again the clock, the
 timing views, the outline, the pins and the bump map (`doc/integration.rst`).
 
 **RTL freeze.** The grade's RTL froze with its first full pass at both levels (commit `5f22d52`), on
@@ -32,7 +34,7 @@ their own commits.
 
 ## Targets and results
 
-Figures come from the sign-off run named in the last column, on release 2.0's working build (`runs/release_2.0_signoff.rst`),
+Figures come from the sign-off run named in the last column, in release 2.0's `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit `c1e2dd9` (`runs/release_2.0_signoff.rst`),
 unless marked (flow) for the flow's own reports or (own check) for the project's scripts on the same
 build. Figures that rest on the SRAM's typical-only model or on the 2 mW assumed for each SRAM are
 estimates, marked (est.). FEXT_TAPS is 1, the value nearest the planned tile size
@@ -40,22 +42,22 @@ estimates, marked (est.). FEXT_TAPS is 1, the value nearest the planned tile siz
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C (hold at FF) | 800 ps (release 2.0) | setup +10.9 ps, hold +15.4 ps | setup +68.8 ps, hold +9.4 ps (paths through the SRAMs est.) | sign-off (slack) |
+| Core clock at SS, 0.63 V, 100 C (hold at FF) | 800 ps (release 2.0) | setup +10.9 ps, hold +15.4 ps | setup +47.9 ps, hold +5.6 ps (paths through the SRAMs est.) | sign-off (slack) |
 | ACS loop slack, each of eight instances | >= 0 | +7.0 ps (own check) | +7.0 to +7.1 ps in all eight (own check) | flat timing (`make flat-timing-top`) |
 | Latency, `smp_data` to `dec_symbol` | <= 30 cycles + deskew | 20 cycles in the tile | 24 cycles + deskew, every port and pair | top bench assertion (`tb/gvd_top_tb.sv`, `LATENCY_BOUND`) |
-| Clock insertion | <= 650 ps | 234.4 ps (own check) | 555.6 ps across the hierarchy (own check) | flat timing |
-| Clock skew | <= 60 ps in a tile, <= 120 ps across | 22.9 ps (sign-off) | 44.5 ps across (own check) | sign-off (clocks), flat timing |
-| Port registers near the mean clock arrival | 40 ps (5% of the period) | 16.5 ps | clocks check passed (16 items) | sign-off (clocks) |
+| Clock insertion | <= 650 ps | 234.4 ps (own check) | 591.0 ps across the hierarchy (own check) | flat timing |
+| Clock skew | <= 60 ps in a tile, <= 120 ps across | 22.9 ps (sign-off) | 59.6 ps across (own check) | sign-off (clocks), flat timing |
+| Port registers near the mean clock arrival | 40 ps (5% of the period) | 16.5 ps | 18.5 ps (`clk_core`), 5.2 ps (`clk_fabric`, limit 125 ps) | sign-off (clocks) |
 | Die area | <= 14,444 um2 tile, <= 133,700 um2 top; the grade's goals 12,740 and 119,950 um2 | 12,616 um2 | 119,698 um2 | sign-off (goals) |
 | Outline | block 1.3:1, wider than tall | 89.856 x 140.400 um, the floorplan's shape of the tile (four across and two up give the block's 1.3:1) | 394.416 x 303.480 um, 1.300:1 | floorplan |
-| Utilization | 66% tile, 62% top | 67.9% (68.4% with spare cells) | 62.7% (63.3% with spare cells) (own check) | floorplan check |
-| Spare cells | about 1% of cell area | 528 cells, 70.7 um2; every register within 16.6 um of a spare flop | 451 cells, 60.4 um2; every register within 39.4 um (limit 40) | floorplan check |
-| SLVT share | <= 35% of cells | 17.7% | 4.4% | SLVT check |
+| Utilization | 66% tile, 62% top | 67.9% (68.4% with spare cells) | 62.8% (63.3% with spare cells) (own check) | floorplan check |
+| Spare cells | about 1% of cell area | 528 cells, 70.7 um2; every register within 16.6 um of a spare flop | 451 cells, 60.4 um2; every register within 38.3 um (limit 40) | floorplan check |
+| SLVT share | <= 35% of cells | 17.7% | 2.7% of its own placed cells | SLVT check |
 | Static IR drop, 2 mW per SRAM | 0.75% tile + 2.25% top | 0.42% VDD, 0.43% VSS | 1.59% VDD, 1.73% VSS (est.) | sign-off (ir) |
-| Power at TT on the workload | goal 46.0 mW a tile (the grade) | 45.77 mW | power check passed; the total was not read before the run ended (est.) | sign-off (power) |
+| Power at TT on the workload | goal 46.0 mW a tile (the grade) | 45.77 mW | 436.1 mW with the eight tiles and 2 mW a SRAM (est.) | sign-off (power) |
 | Throughput | 8 bits a cycle a port | 8.000 | 8.000 | bench workload |
-| Cells | plan 37,000 a tile, 28,000 top | 53,689 | 20,725 of its own | synthesis |
-| DRC, LVS | clean | clean | LVS clean; DRC unfinished | sign-off (decks) |
+| Cells | plan 37,000 a tile, 28,000 top | 53,689 | 20,732 of its own | synthesis |
+| DRC, LVS | clean | clean | clean | sign-off (decks) |
 | Mutants, coverage | 85% / 70% caught, 90% lines and branches | 100% / 100%, coverage passed | mutants and coverage passed | sign-off |
 
 ## Releases
@@ -68,7 +70,7 @@ A release is named by its commit: the checkout holds no tags. Each builds from i
 | 1.0 | `3df968d` | 889 ps | first release | SIGNOFF PASS, tile 26 and top 29 passed | SIGNOFF PASS, tile 28 and top 31 passed |
 | 1.1 | `4973ee1` | 889 ps | tile area and power recovery | SIGNOFF PASS, tile 27 and top 30 passed | SIGNOFF PASS, tile 28 and top 31 passed (lock, record, views of record and goals compared) |
 | 1.2 | `a38ae30` | 889 ps | clipped flag in STATUS, by a metal-only ECO on 1.1's tile | SIGNOFF PASS, ECO tile 28 and ECO top 31 passed, own checks passed | SIGNOFF PASS, ECO tile 29 and ECO top 32 passed (lock, record, views of record, frozen and goals compared) |
-| 2.0 (not released) | | 800 ps | the 1.25 GHz grade: release 1.2's function implemented again at 800 ps | not run; the working build's tile SIGNOFF PASS, top every finished check passed, DRC unfinished | not run |
+| 2.0 | `c1e2dd9` | 800 ps | the 1.25 GHz grade: release 1.2's function implemented again at 800 ps, and a reset scheme whose order holds at any ratio of the clocks | SIGNOFF PASS, tile 27 and top 30 passed, own checks passed | SIGNOFF PASS, tile 28 and top 31 passed (lock, record, views of record and goals compared) |
 
 Release 1.0's records are `runs/closure_signoff.rst` and `runs/release_1.0_signoff.txt`, release 1.1's
 `runs/release_1.1_signoff.rst`, release 1.2's `runs/release_1.2_eco.rst` and
@@ -83,13 +85,13 @@ releases 1.0 and 1.1 sign off their own databases. Before and after, from the re
 | Tile cells, synthesized | 63,784 | 50,954 | 50,954 in the layout | 53,689 |
 | Tile cell area, in sign-off | 9,382.5 um2 | 7,915.1 um2 | 7,915.1 um2 | 8,398.3 um2 |
 | Tile die, utilization | 14,345 um2, 66.5% | 12,135 um2, 66.5% | 12,135 um2, 66.5% | 12,616 um2, 67.9% |
-| Top die, utilization | 133,355 um2, 62.3% | 114,239 um2, 62.4% | 114,239 um2, 62.4% | 119,698 um2, 62.7% |
+| Top die, utilization | 133,355 um2, 62.3% | 114,239 um2, 62.4% | 114,239 um2, 62.4% | 119,698 um2, 62.8% |
 | Tile setup / hold | +23.9 / +15.4 ps | +37.9 / +15.5 ps | +37.9 / +12.3 ps | +10.9 / +15.4 ps |
-| Top setup / hold | +84.4 / +9.5 ps | +75.5 ps / +9.2 ps | +76.2 / +9.2 ps | +68.8 / +9.4 ps |
+| Top setup / hold | +84.4 / +9.5 ps | +75.5 ps / +9.2 ps | +76.2 / +9.2 ps | +47.9 / +5.6 ps |
 | ACS loop, flat | +30.3 ps | +51.9 ps | +51.9 ps | +7.0 ps |
-| Insertion, skew across | 577.8, 38.3 ps | 537.9 ps, 39.1 ps | 541.3 ps, 42.5 ps | 555.6 ps, 44.5 ps |
+| Insertion, skew across | 577.8, 38.3 ps | 537.9 ps, 39.1 ps | 541.3 ps, 42.5 ps | 591.0 ps, 59.6 ps |
 | Tile SLVT share | | 16.5% | 16.5% | 17.7% |
-| Power, tile / top | 46.41 / 437.2 mW (est.) | 39.71 / 383.3 mW (est.) | 39.73 / 383.4 mW (est.) | 45.77 mW / not read |
+| Power, tile / top | 46.41 / 437.2 mW (est.) | 39.71 / 383.3 mW (est.) | 39.73 / 383.4 mW (est.) | 45.77 / 436.1 mW (est.) |
 | Energy a decoded bit, tile | 5.16 pJ | 4.41 pJ | 4.41 pJ | 4.58 pJ |
 | IR drop, tile / top (VDD) | 0.36% / 1.89% | 0.38% / 1.97% | 0.38% / 1.97% | 0.42% / 1.59% (est.) |
 | Scan chains of a tile | | 490 or 491 | 490 to 497 (chain 5) | 491 or 492 |
@@ -136,11 +138,11 @@ level, equivalence of each level's last netlist with the RTL, the project's own 
 check's bad-input cases, the proofs (`make proofs`), the design review's benches (`make review-tests`,
 and `make review-bad-inputs`, in which each must fail) and the hand-off GDS check's bad inputs. Five
 lanes run side by side on the machine's 15 cores: the top's sign-off bench, the flow's stages, the
-checks that need no layout, the tile's checks and the top's checks. On a clean clone of commit 9c0d1aa, with an empty build folder and an
-empty HOME, CI ran in 1,526 s (25.4 min) from the first step's start to the last one's end, while the
-working build's sign-off loaded the same machine; 21 of 22 steps passed, and the review step failed
-on the reset-stress benches, which `signoff/pending` now lists. It has not been timed on an idle
-machine.
+checks that need no layout, the tile's checks and the top's checks. On a clean clone of commit c1e2dd9 (release 2.0's sources), with an empty
+build folder and an empty HOME, on the machine with nothing else running, `.ci/run` took 1,641 s
+(27.4 min) from its start to its end, package checks included; its 22 steps all passed and ran for
+1,634 s from the first start to the last end. The longest chain is the flow's stages at both levels
+(1,244 s) followed by the top's checks; the top's sign-off bench beside them took 1,120 s.
 
 `make` builds every level from synthesis to its final database and views under `build/`, and `make
 handoff` gathers the hand-off views of both levels under `build/handoff` (GDS with the tiles merged,
@@ -165,8 +167,12 @@ Only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-`signoff/pending` lists nothing. The design review's reset-stress benches, which failed at 800 ps on
-the grade's first build, pass on the changed reset scheme (design review, rows S6 and S7).
+Release 2.0 closed the grade's targets at both levels at 800 ps: SIGNOFF PASS in both modes at every
+corner, the ACS loop at +7.0 ps or more in all eight instances, the grade's goals (tile 45.77 mW
+against 46.0, dies of 12,616 and 119,698 um2, 8 bits a cycle), every own check, and CI within 30
+minutes from empty. `signoff/pending` lists nothing. The design review's reset-stress benches, which
+failed at 800 ps on the grade's first build, pass on the changed reset scheme (design review, rows S6
+and S7).
 
 These weaknesses are known and written down:
 
@@ -175,7 +181,7 @@ These weaknesses are known and written down:
   lie where the feeders' buses turn into the outer strips and in the rows of registers beside the
   tiles' pins. Strips taller than 8.64 um cleared more of them but made a die over its goal
   (`runs/release_2.0_closure.rst`); the router finishes with no violation.
-- The tile's power meets its goal of 46.0 mW by 0.23 mW (45.77 mW in the working build's sign-off), after the routed tile gave its spare slack
+- The tile's power meets its goal of 46.0 mW by 0.23 mW (45.77 mW in release 2.0's sign-off), after the routed tile gave its spare slack
   back as slower Vt. Pricing power more strongly in placement and repair made it worse, and a price
   on power in synthesis made the tile too large for its die goal.
 - The die goals leave little room: the top at 119,698 um2 against 119,950, one row pair under it, and
@@ -184,8 +190,8 @@ These weaknesses are known and written down:
   tile from its timing at the slow corner with the mean late clock arrival of each instance; it does
   not read the clock's early arrival and reconvergence credit that the tile's own timing uses, which
   makes it about 18 ps pessimistic on the first build (a rough figure).
-- CI has not been timed on an idle machine. Under the load of a sign-off beside it, CI took 25.4 min at
-  commit 9c0d1aa, within the aim of 30 minutes; release 1.2's CI took 37 minutes under load.
+- CI takes 27.4 minutes on an idle machine, within the aim of 30, with 2.6 minutes to spare; the
+  flow's stages at both levels and the top's checks after them set its length.
 - The patched top bench of release 1.2, now the locked top bench, draws simulator warnings on three
   `foreach` loops; it passes in the simulator and in sign-off. At the top, whether a saturation meets a
   read's access-cycle edge depends on the clock phases, so those exact cycles are checked only by the
@@ -200,9 +206,13 @@ These weaknesses are known and written down:
   that adapts the wrong way while the decisions stay right. On copies of the RTL with a fault of the
   kind that the two reviews of release 1.1 named (rows L1, L3 to L7 of `doc/design_review.rst`) it
   passes all nine runs, and the design review's benches, which CI runs, fail on each.
-- The top's sign-off run on the working build had not finished its sampled DRC when this was written,
-  so the top is not signed off; its other checks passed (LVS, slack, clocks, IR, power, mutants,
-  coverage, bench, gate-level simulation).
+- The top's hold at FF is +5.6 ps (release 1.2: +9.2 ps): a sample input into `u_feeder7`, whose
+  registers the top's tree clocks 55 ps after the port register nearest the mean; the flow repairs
+  hold to 10 ps against its own reference and sign-off reads 4.5 ps less (`runs/release_2.0_signoff.rst`).
+- The top's tree was built again with the reset fix: `clk_core` reaches tiles 4 and 5 about 35 ps
+  after tiles 6 and 7, so insertion across the hierarchy is 591.0 ps and skew 59.6 ps (first build of
+  the grade 555.6 and 44.5 ps), and `clk_fabric` has two more levels of buffers (329.6 ps at the port
+  registers at SS, 240.1 ps in the first build); all within the specification's limits.
 - Sign-off's deck runs on a sample of windows of each level (its own sampling), and markers in rules
   that stock blocks break too are not judged.
 - Paths into and out of the SRAMs, the top's power and its IR drop rest on the SRAM's typical-only
@@ -210,6 +220,6 @@ These weaknesses are known and written down:
 
 Sizes differ from the first plan: a tile is 53,689 cells at one FEXT tap in release 2.0 (the plan's
 37,000 left out the look-ahead of the lag-2 symbol; release 1.0 had 63,784 and release 1.1 50,954) and
-the top has 20,725 cells of its own.
+the top has 20,732 cells of its own.
 The specification (`doc/plan.rst`) gives the measured figures, and the design review
 (`doc/design_review.rst`) says which test or run covers each finding.
