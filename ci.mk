@@ -27,7 +27,7 @@ TOP_MACRO_SLOW_LIBS ?= $(gvd_top_MACRO_SLOW_LIBS)
 TOP_MACRO_FAST_LIBS ?= $(gvd_top_MACRO_FAST_LIBS)
 # Keys of signoff/pending rows are flow_report_tile$(CHECK_KEY_SUFFIX)_ITEM and likewise for the top.
 CHECK_KEY_SUFFIX ?=
-TOP_LEFS = $(CHECK_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TILE_LEF)
+TOP_LEFS = $(CHECK_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_LEF)
 
 .PHONY: floorplan-check-tile floorplan-check-top slvt-check-tile slvt-check-top
 .PHONY: flow-report-tile flow-report-top
@@ -104,7 +104,7 @@ CELL_MODELS := $(SIM_DIR)/asap7_cells.v
 KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
     $(PLATFORM_DIR)/verilog/stdcell/empty.v
 TILE_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv
-TOP_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeregfile_64x64.sv
+TOP_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeregfile_128x64.sv
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $@ $(KIT_MODELS)
@@ -135,7 +135,7 @@ reset-check-top-rtl:
 	@grep "RESET CHECK PASS" $(SIM_DIR)/reset_top_rtl.log
 
 reset-check-top-netlist: $(CELL_MODELS)
-	printf '%s\n' $(CELL_MODELS) tb/cells/fakeregfile_64x64.sv $(TILE_BLOCK_NETLIST) $(TOP_NETLIST) \
+	printf '%s\n' $(CELL_MODELS) tb/cells/fakeregfile_128x64.sv $(TILE_BLOCK_NETLIST) $(TOP_NETLIST) \
 	    scripts/sim/reset_check_top_tb.sv > $(SIM_DIR)/reset_top_netlist.f
 	$(call simulate_netlist,$(SIM_DIR)/reset_top_netlist.f,reset_check_top_tb) > $(SIM_DIR)/reset_top_netlist.log 2>&1 \
 	    || { grep -v warning $(SIM_DIR)/reset_top_netlist.log | tail -20; exit 1; }
@@ -152,7 +152,7 @@ scan-check-tile: $(CELL_MODELS)
 scan-check-top: $(CELL_MODELS)
 	python3 scripts/chain_lengths.py gvd_top $(SIM_DIR)/gvd_top.lengths --def $(TOP_FINAL_DEF) \
 	    --tile-def $(TILE_FINAL_DEF) --lef $(TOP_LEFS)
-	printf '%s\n' $(CELL_MODELS) tb/cells/fakeregfile_64x64.sv $(TILE_BLOCK_NETLIST) $(TOP_NETLIST) \
+	printf '%s\n' $(CELL_MODELS) tb/cells/fakeregfile_128x64.sv $(TILE_BLOCK_NETLIST) $(TOP_NETLIST) \
 	    scripts/sim/scan_shift_top_tb.sv > $(SIM_DIR)/scan_top.f
 	$(call simulate_netlist,$(SIM_DIR)/scan_top.f,scan_shift_top_tb,+lengths=$(SIM_DIR)/gvd_top.lengths) \
 	    > $(SIM_DIR)/scan_top.log 2>&1 || { grep -v warning $(SIM_DIR)/scan_top.log | tail -20; exit 1; }

@@ -4,7 +4,7 @@
     "rtl/common/gvd_clock_gate.sv",
     "rtl/common/gvd_sync.sv",
     "rtl/common/gvd_reset_sync.sv",
-    "rtl/common/gvd_sram_64x64.sv",
+    "rtl/common/gvd_sram_128x64.sv",
     "rtl/tile/gvd_pkg.sv",
     "rtl/tile/gvd_acs.sv",
     "rtl/tile/gvd_branch_estimate.sv",
@@ -78,7 +78,7 @@
   "spec": "doc/plan.rst",
   "model": "model/gvd_model/top.py",
   "macros": [
-    "fakeregfile_64x64",
+    "fakeregfile_128x64",
     "gvd_tile"
   ],
   "platform": "asap7",

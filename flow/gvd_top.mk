@@ -15,8 +15,8 @@ gvd_top_BLACKBOXES := gvd_tile
 # tile's placed database instead, for top runs made before the tile has final views.
 TILE_VIEWS := build/gvd_top/tile_views
 TILE_VIEW_SOURCE ?= final
-SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-SRAM_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 
 gvd_top_MACRO_LEFS := $(SRAM_LEF) $(TILE_VIEWS)/gvd_tile.lef
 gvd_top_MACRO_SLOW_LIBS := $(SRAM_LIB) $(TILE_VIEWS)/gvd_tile_ss.lib
@@ -25,7 +25,7 @@ gvd_top_MACRO_FAST_LIBS := $(SRAM_LIB) $(TILE_VIEWS)/gvd_tile_ff.lib
 gvd_top_MACRO_GDS := $(TILE_VIEWS)/gvd_tile.gds
 gvd_top_MACRO_FIGURES := $(TILE_VIEWS)/gvd_tile.spares
 # The kit's SRAM is a placeholder without layout, so its cell stays empty in the GDS.
-gvd_top_GDS_EMPTY := fakeregfile_64x64
+gvd_top_GDS_EMPTY := fakeregfile_128x64
 
 ifeq ($(TILE_VIEW_SOURCE),placed)
 $(TILE_VIEWS)/gvd_tile.lef $(TILE_VIEWS)/gvd_tile_ss.lib $(TILE_VIEWS)/gvd_tile_tt.lib $(TILE_VIEWS)/gvd_tile_ff.lib &: build/gvd_tile/placed.def flow/top/tile_abstract.tcl

@@ -9,7 +9,7 @@ from pathlib import Path
 
 CORNERS = {"ss": "SS, 0.63 V, 100 C", "tt": "TT, 0.70 V, 25 C", "ff": "FF, 0.77 V, 0 C"}
 CONTENT = [
-    (r"gvd_top\.gds", "layout of gvd_top with the eight gvd_tile placements merged; fakeregfile_64x64 is empty"),
+    (r"gvd_top\.gds", "layout of gvd_top with the eight gvd_tile placements merged; fakeregfile_128x64 is empty"),
     (r"(\w+)\.lef", "abstract of {0}: outline, signal pins, supply pins, obstructions"),
     (r"(\w+)_(ss|tt|ff)\.lib", "timing model of {0} at {corner}, written with this corner alone loaded"),
     (r"(\w+)_(ss|tt|ff)\.spef", "parasitics of the routed {0}, extracted in the {corner} session"),
@@ -111,7 +111,7 @@ def main():
     for name, size, sha, text in rows:
         lines.append(f"{name:<{width}}  {size:>11}  {sha}  {text}")
     lines += ["", "Notes:"] + [f"- {note}" for note in notes] + [
-        "- The SRAM fakeregfile_64x64 is the kit's placeholder. It has no layout and a typical timing view only, which "
+        "- The SRAM fakeregfile_128x64 is the kit's placeholder. It has no layout and a typical timing view only, which "
         "the constraints derate by 10% for the slow and fast corners, so timing through it in gvd_top's models is an "
         "estimate.",
         "- gvd_top's netlist places gvd_tile as a macro. Its netlist is gvd_tile/gvd_tile.v, and its layout is "

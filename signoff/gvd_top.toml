@@ -10,10 +10,10 @@ name = "shift"
 sdc = ["constraints/gvd_top.shift.sdc"]
 
 [[macro]]
-name = "fakeregfile_64x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["tb/cells/fakeregfile_64x64.sv"]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/cells/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "gvd_tile"

@@ -8,7 +8,7 @@ import sys
 # West edge, south to north: each port's samples and decisions, in the order of the tiles they feed.
 WEST_GROUP = ["smp_valid", "smp_data", "dec_valid", "dec_symbol"]
 SMP_WIDTH = {"smp_data": 32, "dec_symbol": 12}
-# East edge: each port's decoded stream, beside its SRAM.
+# East edge: each port's decoded stream, beside its SRAM or over a span fixed by the settings.
 EAST_GROUP = ["dat_valid", "dat_data", "dat_ready"]
 DAT_WIDTH = {"dat_data": 64}
 # North edge, west to east: configuration, then the fabric reset and clock at the east end.
@@ -75,13 +75,16 @@ def size_top(figures, report):
     # Core at the target utilization and the outline's aspect; then grown until the strips fit.
     core_height = 0.0
     target_area = counted / settings["utilization"]
+    fixed = "outline_height" in settings
     # (aspect (h + my) - mx) h = target_area
     qa, qb, qc = aspect, aspect * my - mx, -target_area
     core_height = (-qb + math.sqrt(qb * qb - 4 * qa * qc)) / (2 * qa)
+    if fixed:
+        core_height = settings["outline_height"] - my
     for _ in range(400):
         core_height = snap_up(core_height, y_grid)
         die_height = core_height + my
-        die_width = snap(aspect * die_height, x_grid)
+        die_width = settings["outline_width"] if fixed else snap(aspect * die_height, x_grid)
         core_width = die_width - mx
         west_w = core_width - array_w - east_w
         strip_h = (core_height - array_h) / 2
@@ -89,6 +92,11 @@ def size_top(figures, report):
         # Taps and endcaps stand only in the rows outside the macros, so their area is taken from the last
         # placed run.
         tap_area = settings["taps"]
+        # A fixed outline is only checked: the floorplan check judges its utilization.
+        if fixed:
+            if west_w >= west_need and strip_h >= settings["strip_min"] - 1e-6:
+                break
+            sys.exit("floorplan: the fixed outline does not hold the tiles, the SRAMs and the strips")
         if (counted + tap_area) / (core_width * core_height) > settings["utilization"]:
             core_height += y_grid
             continue
@@ -229,10 +237,13 @@ def place_pins(figures, report):
     stack = layout["sram_stack"]
     ports_east = 2 * columns
     per_row = layout["sram_columns"]
-    sram_row_h = (stack[3] - stack[1]) / (ports_east // per_row)
+    pins_low, pins_high = stack[1], stack[3]
+    if "east_pins_low" in figures["settings"]:
+        pins_low, pins_high = figures["settings"]["east_pins_low"], figures["settings"]["east_pins_high"]
+    sram_row_h = (pins_high - pins_low) / (ports_east // per_row)
     for port in range(ports_east):
         row, column = divmod(port, per_row)
-        low = stack[1] + row * sram_row_h + column * sram_row_h / per_row
+        low = pins_low + row * sram_row_h + column * sram_row_h / per_row
         names = []
         for base in EAST_GROUP:
             width = DAT_WIDTH.get(base, 1)

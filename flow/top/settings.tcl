@@ -11,7 +11,7 @@ set floorplan_aspect 1.3
 
 # Tiles and SRAMs are found by master; the port of each is the number in its instance name.
 set tile_master gvd_tile
-set sram_master fakeregfile_64x64
+set sram_master fakeregfile_128x64
 set feeder_pattern {u_feeder*}
 set feeder_rows {2 1}                   ;# rows of registers, then free rows, in each feeder's band
 
@@ -31,10 +31,15 @@ set feeder_rows {2 1}                   ;# rows of registers, then free rows, in
 # The eight SRAMs stand in one column, 225 um tall in a die of about 296 um, with their pins facing
 # the FIFO channel beside the tiles. Two columns side by side left 8.5 um more of east strip, which
 # held the top at 58.5% utilization.
+# The deep-FIFO derivative is a drop-in for release 2.0, so the outline is fixed at 2.0's and the east
+# pins stay over the span that 2.0's eight 28 um SRAMs took, each port's 66 pins in its own 28.08 um.
+# The 33.6 um SRAMs stand in one column of 269.2 um, centred on the tile rows as before.
 set top_layout {
     columns 4 rows 2 column_gap 0.864 row_gap 3.24
     sram_columns 1 sram_gap 4.32 sram_channel 3.456 sram_row_gap 0.04
     feeder_density 0.80 strip_min 8.64
+    outline_width 394.416 outline_height 303.480
+    east_pins_low 38.880 east_pins_high 263.520
 }
 set core_margins {left 1.296 right 1.296 bottom 1.08 top 1.08}
 set macro_halo {0.432 0.54}

@@ -248,7 +248,7 @@ def turn_tile(text):
 
 
 def turn_sram(text):
-    name = re.search(r"^    - (\S+) fakeregfile_64x64 \+ FIXED \( \d+ \d+ \) N ;", text, re.M).group(1)
+    name = re.search(r"^    - (\S+) fakeregfile_128x64 \+ FIXED \( \d+ \d+ \) N ;", text, re.M).group(1)
     match = placement(text, name)
     return move(text, name, match.group(1), match.group(2), "FN")
 

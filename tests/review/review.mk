@@ -20,7 +20,7 @@ review-cases:
 	python3 -B tests/review/gen_taps_cases.py $(REVIEW_DIR)/cases > $(REVIEW_DIR)/cases.log 2>&1 \
 	    || { tail -20 $(REVIEW_DIR)/cases.log; exit 1; }
 	printf '%s\n' $(REVIEW_TILE_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv > $(REVIEW_DIR)/tile.f
-	printf '%s\n' $(REVIEW_TOP_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeregfile_64x64.sv > $(REVIEW_DIR)/top.f
+	printf '%s\n' $(REVIEW_TOP_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeregfile_128x64.sv > $(REVIEW_DIR)/top.f
 
 # $(call review_run,EXTRA,VERDICT) runs every listed test with EXTRA arguments; VERDICT pass wants each to
 # pass, fail wants each to fail.
