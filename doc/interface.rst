@@ -269,7 +269,11 @@ number of cycles.
 * Words leave at most one every two ``clk_fabric`` cycles (200 M words/s).
   A port decodes at most 140.6 M words/s, so with ``dat_ready`` held high
   the FIFO never fills.
-* The FIFO holds 64 words and the output register one more.
+* The FIFO holds 128 words and the output register one more. At a
+  port's full rate this rides out a stall of ``dat_ready`` of about
+  820 ns at 1.25 GHz (910 ns at 1.125 GHz). Release 2.0 and earlier hold
+  64 words, and that depth is the only difference at the ports between
+  release 2.1 and release 2.0.
 
 Configuration streams
 =====================
@@ -521,11 +525,11 @@ Where requests meet
      - Never on one word. The read side reads only words whose pointer has
        crossed
    * - FIFO full
-     - A word whose byte 0 finds 64 unread words (by the synchronized read
+     - A word whose byte 0 finds 128 unread words (by the synchronized read
        pointer) is dropped whole and sets the overflow flag. Later words
        are written again as soon as space is seen. Every delivered word is
        whole and in order. With ``dat_ready`` held low from an empty FIFO,
-       65 words are kept (64 in the FIFO and one in the output register)
+       129 words are kept (128 in the FIFO and one in the output register)
    * - Overflow clear and a drop in one ``clk_core`` cycle
      - The flag stays set
    * - Request with an error

@@ -18,7 +18,8 @@ cancellation starts at the second symbol back.
 
 The block is an ASAP7 hard macro, ``gvd_top``. It contains eight hardened
 copies of one tile, ``gvd_tile`` (instances ``u_tile0`` to ``u_tile7``, one
-per port), and eight ``fakeregfile_64x64`` SRAMs. The specification plans
+per port), and eight ``fakeregfile_128x64`` SRAMs (``fakeregfile_64x64``
+up to release 2.0, section Release 2.1, the deep FIFO). The specification plans
 about 325,000 cells, about 37,000 in each tile and about 28,000 of the
 top's own. Synthesis gives a larger tile, because the look-ahead was not
 counted in the plan. The tile is built with one FEXT tap (``FEXT_TAPS`` =
@@ -38,7 +39,7 @@ counted in the plan. The tile is built with one FEXT tap (``FEXT_TAPS`` =
        share. No memories.
    * - Top
      - One feeder per port that registers the samples and deskews the pairs
-       by up to 16 symbols, one two-clock masked 64x64 SRAM per port used
+       by up to 16 symbols, one two-clock masked 128x64 SRAM per port used
        as the receive FIFO, and the configuration handler with one register
        agent per port.
 
@@ -567,22 +568,27 @@ the tile's ``dec_valid`` and ``dec_symbol`` in every cycle.
 Receive FIFO
 ------------
 
-Each port has one ``fakeregfile_64x64`` in the east strip, written on
-``clk_core`` and read on ``clk_fabric``. The decoded bytes of a port are
+Each port has one ``fakeregfile_128x64`` in the east strip, written on
+``clk_core`` and read on ``clk_fabric``. The depth is the parameter
+``FIFO_DEPTH`` of ``gvd_top`` (``DEPTH`` of ``gvd_fifo``), 64 or 128, and
+the build uses 128. At 64 the FIFO is release 2.0's on a
+``fakeregfile_64x64``. Each SRAM stands behind a wrapper of its own, and
+the FIFO picks the wrapper by its depth. The decoded bytes of a port are
 written one at a time into consecutive byte lanes of a 64-bit word with
 the write mask, so byte *i* of a group of eight goes to lane *i*
-(bits [8i+7:8i]). The word pointer advances after lane 7. The 7-bit word
-pointers pass between the clocks in Gray code, each through a two-flop
+(bits [8i+7:8i]). The word pointer advances after lane 7. The word
+pointers have one bit more than the SRAM address (8 bits at 128 words)
+and pass between the clocks in Gray code, each through a two-flop
 synchronizer.
 
 The write side judges fullness once a word, at lane 0, against the
-synchronized read pointer. The FIFO is full when 64 words are unread. That decision is the
+synchronized read pointer. The FIFO is full when 128 words are unread. That decision is the
 write enable of all eight lanes, so a word that finds the FIFO full is
 dropped whole, the pointer stays, and a sticky overflow flag is set. The
 synchronized read pointer is registered once more before the full
 compare. This is conservative, because a word can only look full for
-longer than it is. With ``dat_ready`` held low from an empty FIFO, 65
-words are kept, 64 in the SRAM and one in the output register.
+longer than it is. With ``dat_ready`` held low from an empty FIFO, 129
+words are kept, 128 in the SRAM and one in the output register.
 
 The write pointer's Gray code is published on the edge that writes the
 word's last lane into the SRAM, so the read side only reads words whose
@@ -1853,6 +1859,89 @@ Hold at FF, IR drop, decisions and the FIFO
   A few gcell edges stay one track over capacity after repair, each
   with free tracks (run record The 1.25 GHz grade).
 
+Release 2.1, the deep FIFO
+--------------------------
+
+Release 2.1 is release 2.0 with a receive FIFO of 128 words on the
+two-clock masked ``fakeregfile_128x64`` (8.36 x 33.6 µm, 275.2 µm²,
+against 8.36 x 28.0 µm and 229.3 µm²). Its pins stand on the west edge
+on M4 in the same order as the 64x64's, and its typical-only Liberty has
+the same arcs and values, with one more address bit. At a port's full
+rate a FIFO of 128 words rides out a stall of ``dat_ready`` of 819 ns at
+1.25 GHz (156.25 M words/s) and about 910 ns at 1.125 GHz, twice what 64
+words give.
+
+The derivative is a drop-in for release 2.0, so chip integration takes
+only new timing views and the new depth.
+
+* At the ports only the depth changes: 128 words in the FIFO and one in
+  the output register, so 129 words are kept with ``dat_ready`` held low
+  from an empty FIFO, and a word whose byte 0 finds 128 unread words is
+  dropped whole. Latency, the register map, STATUS, FIFO_STATUS, the
+  handler, the reset scheme and the throughput are release 2.0's in every
+  cycle.
+* The tile is release 2.0's, unchanged. Its netlist and final DEF must
+  equal release 2.0's by checksum.
+* Clocks, modes, level, clock and port names, port budgets and crossing
+  bounds stay. The pointers grow from 7 to 8 bits, each still crossing
+  in Gray code through a two-flop synchronizer bounded at 800 ps.
+* The outline stays at 394.416 x 303.480 µm, with every signal pin on the
+  same edge, layer and place, and the same bump array. The top's
+  configuration holds its die to release 2.0's 119,698 µm², and an own
+  check compares the built LEF's size and pins with release 2.0's view of
+  record.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+Each FIFO's write side takes its tile's decoded bytes, which leave tiles
+0 to 3 on the south strip and tiles 4 to 7 on the north strip and run east
+along it. Its read side drives its port's ``dat_*`` pins on the east edge,
+which stand in eight groups of 66 pins, port 0 at the south, each over
+28.08 µm from 38.88 to 263.52 µm. The SRAMs therefore stay in one column
+at the east edge, port 0 at the south, with their pins facing the FIFO
+channel of 4.32 µm beside the last tile column, as in release 2.0.
+
+* Eight SRAMs on a step of 33.648 µm (the array height plus the M4
+  spacing, on the 48 nm track grid) make a stack of 269.2 µm. The tile
+  rows are 284.04 µm tall, so the stack fits beside them, centred, from
+  17.28 to 286.46 µm. The east strip then keeps 7.6 µm south and 7.3 µm
+  north of the stack for cells, against about 29 µm each in release 2.0,
+  and the FIFO's cells move into the channel and the outer strips.
+* Keep-outs stay at 0.432 µm beside and 0.54 µm above and below each
+  SRAM. M1 to M4 are blocked over the arrays. Their power mesh (M5 to
+  M7) covers the taller column.
+* The east pins stay where release 2.0 put them, while the SRAMs move by
+  their step: port *p*'s SRAM centre is 18.8 µm south of its pins' centre
+  at port 0 and 20.2 µm north of it at port 7. The read data of a port
+  therefore runs up to about 20 µm further than in release 2.0, plus up
+  to 5.6 µm along the taller pin column, far inside a fabric cycle.
+* The counted utilization grows by 8 x 45.9 = 367 µm² over a core of
+  118,064 µm², 0.31 points, to about 63.1% against release 2.0's 62.8%,
+  inside the floorplan check's band of 62 ± 2%.
+* IR drop. The SRAM column keeps its place and its feed from the last
+  column of bumps, and sign-off counts 2 mW for each SRAM as before (an
+  estimate for the deeper array). The drop is expected near release 2.0's
+  1.59% and 1.73%, against the top's share of 2.25%.
+
+If this column cannot route with no gcell edge over capacity and with
+timing met, the next attempts are a split column (four SRAMs beside each
+tile row, their pins facing the channel) and the arrays beside the
+feeders' strip. If three such attempts fail, the smallest outline that
+holds the SRAMs at 1.3:1 within the specification's 133,700 µm² is used,
+pins on the same edges in the same order, and release 2.1 is then no
+drop-in.
+
+Clock trees at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's top held hold at FF by +5.6 ps, on a sample input into
+``u_feeder7`` clocked 55 ps after the port register nearest the mean
+arrival. Its tree reached tiles 4 and 5 about 35 ps after tiles 6 and 7,
+and ``clk_fabric`` had two buffer levels more than the grade's first
+build. The derivative's trees are traced again and what has no written
+reason is balanced (run record Release 2.1).
+
 Verification plan
 =================
 
@@ -1891,7 +1980,7 @@ bit 0 and gives it index 0. No decision produces such a code.
   and 17, configuration errors and order, a core reset alone with a write
   in flight, a fabric reset alone in mid-traffic, a core reset with a word
   offered and ``dat_ready`` low, an access in the first cycle after each
-  reset, and FIFO full with ``dat_ready`` held low past 64 words.
+  reset, and FIFO full with ``dat_ready`` held low past 128 words.
 * Throughput figure: the bench line ``FIGURE port_bits_per_cycle`` gives
   the decoded bits per core cycle of the slowest port, measured over a
   steady-state window. The window opens at the first word delivered and closes while

@@ -517,11 +517,11 @@ built = "build/handoff/gvd_top/gvd_top_ss.lib"
 committed = "views/gvd_top_ff.lib"
 built = "build/handoff/gvd_top/gvd_top_ff.lib"
 
-# The 1.25 GHz grade of release 2.0: an outline at most 5% over release 1.1's 114,240 um2, inside the
-# limit's 133,700, and the full rate of every port.
+# Release 2.1 is a drop-in for release 2.0, so its die is at most 2.0's, inside the limit's 133,700,
+# and every port keeps the full rate.
 [[goal]]
 figure = "die_area_um2"
-max = 119950.0
+max = 119698.0
 
 [[goal]]
 figure = "bench_port_bits_per_cycle"
