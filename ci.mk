@@ -1,6 +1,7 @@
 # CHECKS OF THE PROJECT'S OWN
 # Each level's placed design against the floorplan and scan plan, its SLVT share, and the figures of its
-# routed database. They read the flow's outputs and build nothing.
+# routed database, and the top's abstract against the last release's. They read the flow's outputs and
+# build nothing.
 
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
 REPORT_THREADS ?= 2
@@ -23,6 +24,7 @@ TOP_FINAL_DEF ?= build/gvd_top/final.def
 TOP_ROUTED_DB ?= build/gvd_top/5_3_eco.odb
 TOP_NETLIST ?= build/gvd_top/final.v
 TOP_SPEF ?= build/gvd_top/final/gvd_top.spef
+TOP_FINAL_LEF ?= build/gvd_top/final/gvd_top.lef
 TOP_MACRO_SLOW_LIBS ?= $(gvd_top_MACRO_SLOW_LIBS)
 TOP_MACRO_FAST_LIBS ?= $(gvd_top_MACRO_FAST_LIBS)
 # Keys of signoff/pending rows are flow_report_tile$(CHECK_KEY_SUFFIX)_ITEM and likewise for the top.
@@ -46,6 +48,15 @@ slvt-check-tile:
 
 slvt-check-top:
 	python3 scripts/slvt_check.py gvd_top --def $(TOP_FINAL_DEF) --lef $(TOP_LEFS)
+
+# DROP-IN
+# Release 2.1 replaces release 2.0 in the chip, so the top's abstract keeps 2.0's outline and every pin,
+# supply straps included. The reference is written from 2.0's view of record by scripts/dropin_reference.py.
+DROPIN_REFERENCE ?= tests/checks/release_2.0_top.pins
+
+.PHONY: dropin-check-top
+dropin-check-top:
+	python3 scripts/dropin_check.py $(DROPIN_REFERENCE) $(TOP_FINAL_LEF) --report $(CHECKS_DIR)/dropin/gvd_top.txt
 
 # The routed database is read once for each mode, in sessions of their own.
 FLOW_REPORT_DIR = $(CHECKS_DIR)/flow_report
@@ -175,9 +186,9 @@ bad-input-checks-tile bad-input-checks-top: bad-input-checks-%:
 # ALL OWN CHECKS
 # For the sign-off run, with make -k so that every check reports.
 .PHONY: own-checks
-own-checks: floorplan-check-tile floorplan-check-top slvt-check-tile slvt-check-top flow-report-tile \
-    flow-report-top flat-timing-tile flat-timing-top reset-check-tile reset-check-top scan-check-tile scan-check-top \
-    proofs
+own-checks: floorplan-check-tile floorplan-check-top slvt-check-tile slvt-check-top dropin-check-top \
+    flow-report-tile flow-report-top flat-timing-tile flat-timing-top reset-check-tile reset-check-top \
+    scan-check-tile scan-check-top proofs
 
 # CONTINUOUS INTEGRATION
 # make ci runs every step into build/checks/ci/STEP.log and closes with the counts. A step that fails is a
@@ -199,7 +210,7 @@ SIGNOFF_CHECKS_TOP := lock,design,bench,coverage,mutants
 FLOW_STEPS := flow_tile_place flow_tile flow_top_place flow_top
 SOURCE_STEPS := model bench_tile proofs review handoff_bad_inputs
 TILE_STEPS := early_tile floorplan_check_tile slvt_check_tile flow_report_tile equiv_tile bad_inputs_tile
-TOP_STEPS := early_top floorplan_check_top slvt_check_top flow_report_top equiv_top bad_inputs_top
+TOP_STEPS := early_top floorplan_check_top dropin_check_top slvt_check_top flow_report_top equiv_top bad_inputs_top
 CHECK_STEPS := $(SOURCE_STEPS) $(TILE_STEPS) $(TOP_STEPS)
 CI_STEPS := bench_top $(FLOW_STEPS) $(CHECK_STEPS)
 
@@ -220,6 +231,7 @@ ci_flow_top_place := $(FLOW_MAKE) top-place
 ci_flow_top := $(FLOW_MAKE) top-final
 ci_early_top := signoff run signoff/gvd_top.toml -j $(SIGNOFF_CORES) --early build/gvd_top/placed.def --out build/checks/signoff/gvd_top.early
 ci_floorplan_check_top := $(STEP_MAKE) floorplan-check-top
+ci_dropin_check_top := $(STEP_MAKE) dropin-check-top
 ci_slvt_check_top := $(STEP_MAKE) slvt-check-top
 ci_flow_report_top := $(STEP_MAKE) flow-report-top
 ci_equiv_top := $(STEP_MAKE) top-equiv EQUIV_THREADS=$(CI_EQUIV_THREADS)
@@ -243,7 +255,7 @@ ci-flow_top: ci-flow_top_place
 ci-early_tile: ci-flow_tile_place
 ci-floorplan_check_tile ci-slvt_check_tile ci-flow_report_tile ci-equiv_tile ci-bad_inputs_tile: ci-flow_tile
 ci-early_top: ci-flow_top_place
-ci-floorplan_check_top ci-slvt_check_top ci-flow_report_top ci-equiv_top ci-bad_inputs_top: ci-flow_top
+ci-floorplan_check_top ci-dropin_check_top ci-slvt_check_top ci-flow_report_top ci-equiv_top ci-bad_inputs_top: ci-flow_top
 
 # In each lane of checks a step waits for the one before it. The two bad-input steps share their work
 # folder, so the top's waits for the tile's.
