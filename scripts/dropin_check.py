@@ -281,7 +281,7 @@ def main():
     ]
     verdict = f"{'met   ' if not differences else 'MISSED'} drop-in {reference.macro}: " + (
         "outline and every pin's direction, use, layers and shapes as released" if not differences
-        else f"{len(differences)} differences")
+        else f"{len(differences)} difference{'s' if len(differences) > 1 else ''}")
     listing = [f"  {line}" for line in differences]
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)

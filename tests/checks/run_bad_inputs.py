@@ -3,9 +3,9 @@
 
 Most bad inputs are edits of the tile's own placed and routed outputs, made afresh under
 build/checks/bad_inputs/ (or BAD_INPUTS_DIR), so the tile's flow must have run through its final stage.
-The rest are the small files beside this script. Run from the repository root through make
-bad-input-checks-tile or bad-input-checks-top, which set CHECK_LEFS, SRAM_LEF, TOP_SLOW_LIBS,
-TOP_FAST_LIBS, SLOW_LIBS, FAST_LIBS, RC_TCL, RCX_RULES, PNR and BAD_INPUTS_DIR.
+The rest are the small files beside this script and edits of the top's view of record. Run from the
+repository root through make bad-input-checks-tile or bad-input-checks-top, which set CHECK_LEFS,
+SRAM_LEF, TOP_SLOW_LIBS, TOP_FAST_LIBS, SLOW_LIBS, FAST_LIBS, RC_TCL, RCX_RULES, PNR and BAD_INPUTS_DIR.
 """
 import json
 import os
@@ -316,6 +316,74 @@ def top_cases():
     yield ("flat timing of the top: tile output left open", lambda: make_target(
         "flat-timing-top", TOP_NETLIST=edited("open_output.v", "build/gvd_top/final.v", open_tile_output)), 2,
         "MISSED tile output budget u_tile3 dec_valid: 1 of 1 pins on no constrained setup path")
+
+    yield from dropin_cases()
+
+
+# DROP-IN
+# Edits of the top's view of record, which holds release 2.0's pins, so that each case shows its own
+# difference whatever the build holds; the control passes only while the view of record is a drop-in.
+
+def dropin(lef, reference="tests/checks/release_2.0_top.pins"):
+    return ["python3", "scripts/dropin_check.py", str(reference), str(lef), "--report", str(WORK / "dropin.txt")]
+
+
+def pin_block(text, name):
+    match = re.search(rf"^  PIN {re.escape(name)}\n.*?^  END {re.escape(name)}\n", text, re.M | re.S)
+    if not match:
+        raise RuntimeError(f"no pin {name} in the abstract")
+    return match
+
+
+def edit_pin(name, edit):
+    def edited_text(text):
+        match = pin_block(text, name)
+        return text[:match.start()] + edit(match.group(0)) + text[match.end():]
+    return edited_text
+
+
+def shift_rect(dx, dy, first_only=True):
+    def shifted(block):
+        def move(match):
+            x1, y1, x2, y2 = (float(value) for value in match.groups())
+            return f"RECT  {x1 + dx:.3f} {y1 + dy:.3f} {x2 + dx:.3f} {y2 + dy:.3f} ;"
+        return re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", move, block, count=1 if first_only else 0)
+    return shifted
+
+
+def extra_pin(text):
+    block = pin_block(text, "scan_en").group(0)
+    return text.replace("  PIN scan_en\n", block.replace("scan_en", "scan_test") + "  PIN scan_en\n", 1)
+
+
+def dropin_cases():
+    view = Path("views/gvd_top.lef")
+    yield ("drop-in: control, the view of record", lambda: dropin(view), 0, "met    drop-in gvd_top")
+    yield ("drop-in: decoded pin moved 2.16 um along the east edge", lambda: dropin(edited(
+        "dropin_moved.lef", view, edit_pin("dat_valid[0]", shift_rect(0, 2.16)))), 1,
+        "pin dat_valid[0]: M4 (394.016 42.576 394.416 42.6, east) in place of M4 (394.016 40.416 394.416 40.44, east)")
+    yield ("drop-in: sample pin on M6", lambda: dropin(edited(
+        "dropin_layer.lef", view, edit_pin("smp_valid[0]", lambda block: block.replace("LAYER M4 ;", "LAYER M6 ;")))), 1,
+        "pin smp_valid[0]: M6 (0 10.368 0.4 10.392, west) in place of M4")
+    yield ("drop-in: outline one row pair taller", lambda: dropin(edited(
+        "dropin_size.lef", view, lambda text: text.replace("SIZE 394.416 BY 303.48 ;", "SIZE 394.416 BY 304.56 ;"))), 1,
+        "size 394.416 x 304.56 um, released as 394.416 x 303.48 um")
+    yield ("drop-in: configuration pin missing", lambda: dropin(edited(
+        "dropin_missing.lef", view, edit_pin("cfg_in_data[0]", lambda block: ""))), 1,
+        "pin cfg_in_data[0]: missing from the built abstract")
+    yield ("drop-in: extra pin", lambda: dropin(edited("dropin_extra.lef", view, extra_pin)), 1,
+           "pin scan_test: not in the released abstract")
+    yield ("drop-in: supply strap moved", lambda: dropin(edited(
+        "dropin_strap.lef", view, edit_pin("VDD", shift_rect(1.0, 0)))), 1, "pin VDD: M9 (390.346 1.071 391.746 302.409, inside) in place of M9 (389.346")
+    yield ("drop-in: unknown statement", lambda: dropin(edited(
+        "dropin_unknown.lef", view, lambda text: text.replace("  CLASS BLOCK ;\n", "  CLASS BLOCK ;\n  SYMMETRY X Y ;\n"))),
+        2, "line not understood: SYMMETRY X Y ;")
+    yield ("drop-in: abstract cut short", lambda: dropin(edited(
+        "dropin_cut.lef", view, lambda text: text[:text.index("  OBS\n")])), 2, "block macro still open")
+    yield ("drop-in: no built abstract", lambda: dropin(WORK / "no_such_top.lef"), 2, "no_such_top.lef: file not found")
+    yield ("drop-in: reference line not understood", lambda: dropin(view, edited(
+        "dropin_reference.pins", "tests/checks/release_2.0_top.pins", lambda text: text + "PIN scan_en INPUT SIGNAL M4\n")),
+        2, "line not understood: PIN scan_en INPUT SIGNAL M4")
 
 
 # FLOW REPORT
