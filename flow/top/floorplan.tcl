@@ -34,6 +34,10 @@ proc microns {value} {
     expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+proc dbu {value} {
+    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
 proc master_area {name} {
     set master [[ord::get_db] findMaster $name]
     expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
@@ -141,6 +145,24 @@ foreach {name x y orient} $macro_places {
     set inst [$block findInst $name]
     set box [$inst getBBox]
     puts [format "placed %-28s %-3s at (%.3f, %.3f)" $name [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+# SRAM PIN ACCESS
+# The 128x64's M4 supply rails start 48 nm inside its pin edge. A via dropped onto a pin took its M4
+# area patch into the array, onto a rail, and the first route of the taller SRAMs ended with 2,560
+# violations there. M5 is blocked over the pin edge, so that each pin leaves on M4 and climbs outside.
+set m5 [[$db getTech] findLayer M5]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set x0 [expr {[$box xMax] - [dbu [dict get $sram_pin_keepout inside]]}]
+        set x1 [expr {[$box xMax] + [dbu [dict get $sram_pin_keepout outside]]}]
+    } else {
+        set x0 [expr {[$box xMin] - [dbu [dict get $sram_pin_keepout outside]]}]
+        set x1 [expr {[$box xMin] + [dbu [dict get $sram_pin_keepout inside]]}]
+    }
+    odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
 }
 
 # PINS

@@ -43,6 +43,9 @@ set top_layout {
 }
 set core_margins {left 1.296 right 1.296 bottom 1.08 top 1.08}
 set macro_halo {0.432 0.54}
+# M5 kept clear over each SRAM's pin edge, in um outside and inside it: the two M5 tracks nearest the
+# pins, so that the vias of the pins' wires stand west of the array.
+set sram_pin_keepout {outside 0.048 inside 0.036}
 set pin_layers {horizontal M4 vertical M5}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

@@ -21,6 +21,8 @@ review-cases:
 	    || { tail -20 $(REVIEW_DIR)/cases.log; exit 1; }
 	printf '%s\n' $(REVIEW_TILE_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv > $(REVIEW_DIR)/tile.f
 	printf '%s\n' $(REVIEW_TOP_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeregfile_128x64.sv > $(REVIEW_DIR)/top.f
+	printf '%s\n' $(REVIEW_TOP_FILES) rtl/common/gvd_sram_64x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+	    tb/cells/fakeregfile_128x64.sv tb/cells/fakeregfile_64x64.sv > $(REVIEW_DIR)/fifo64.f
 
 # $(call review_run,EXTRA,VERDICT) runs every listed test with EXTRA arguments; VERDICT pass wants each to
 # pass, fail wants each to fail.
