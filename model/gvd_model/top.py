@@ -8,7 +8,8 @@ from .tile import STATUS_ADDRESS_ERROR, STATUS_OK, STATUS_RANGE_ERROR, TileModel
 
 PORTS = 8
 DESKEW_DEPTH = 16
-FIFO_WORDS = 64
+FIFO_DEPTHS = (64, 128)          # words in a port's receive FIFO, one per build
+FIFO_DEPTH = 128
 CORE_RESET_EDGES = 3             # two synchronizer flops and the distribution register
 STATUS_RESET_ERROR = 3
 
@@ -200,6 +201,9 @@ class TopModel:
     bytes at the register ahead of each FIFO, with the core reset taken through its three edges of
     synchronization and distribution.
 
+    fifo_depth is the receive FIFO's size in words (64 or 128), which matters only to the
+    FIFO_STATUS answer and, through classify_words(), to the drops.
+
     In order only: the 64-bit words that the write side forms (segments restart at lane 0 after
     every reset), and the configuration responses. A request is executed on the core side a fixed
     number of core cycles after it is queued, which stands for a crossing whose real length varies,
@@ -208,8 +212,11 @@ class TopModel:
     classify_words() from observed take times.
     """
 
-    def __init__(self, fext_taps=3, crossing_cycles=6):
+    def __init__(self, fext_taps=3, crossing_cycles=6, fifo_depth=FIFO_DEPTH):
+        if fifo_depth not in FIFO_DEPTHS:
+            raise ValueError(f"FIFO depth {fifo_depth} is not one of {FIFO_DEPTHS}")
         self.fext_taps = fext_taps
+        self.fifo_depth = fifo_depth
         self.crossing_cycles = crossing_cycles
         self.ports = [PortModel(p, fext_taps) for p in range(PORTS)]
         self.cycle = 0
@@ -321,7 +328,8 @@ class TopModel:
         return {}
 
     def _no_drop_possible(self, port):
-        return self.always_ready[port.index] or port.words_since_empty < FIFO_WORDS + 1
+        # the FIFO and the output register keep fifo_depth + 1 words before the first drop
+        return self.always_ready[port.index] or port.words_since_empty < self.fifo_depth + 1
 
     def _agent_response(self, port, seen):
         active = self.active
@@ -385,13 +393,14 @@ def match_delivered(segments, delivered):
 
 
 def classify_words(words, take_ns, core_period_ns=0.800, sync_min_ns=0.800, sync_max_ns=8.0,
-                   refill_ns=20.0, capacity=FIFO_WORDS):
+                   refill_ns=20.0, capacity=FIFO_DEPTH):
     """Judge each word of one segment as 'kept', 'dropped' or 'either'.
 
     take_ns holds the times at which words of this segment were taken from dat_*. The read
     pointer R is at most one more than the words taken, and a word is read at most refill_ns after
     it is complete and the output register is free. The write side sees R between sync_min_ns and
-    sync_max_ns late, and drops a word when the words kept before it less R reach capacity. The
+    sync_max_ns late, and drops a word when the words kept before it less R reach capacity, the
+    FIFO's depth in words. The
     three delays come from the RTL's crossings; larger margins give more 'either' verdicts, never a
     wrong 'kept' or 'dropped'.
     """

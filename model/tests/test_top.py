@@ -3,7 +3,7 @@ import pytest
 from gvd_model.channel import Channel, pack_sample, random_bytes
 from gvd_model.tile import ADDR_ISI, STATUS_ADDRESS_ERROR, STATUS_OK, STATUS_RANGE_ERROR, fext_address
 from gvd_model.top import (
-    ADDR_DESKEW, ADDR_FIFO_STATUS, OP_READ, OP_WRITE, STATUS_RESET_ERROR, TopModel, Word,
+    ADDR_DESKEW, ADDR_FIFO_STATUS, FIFO_DEPTHS, OP_READ, OP_WRITE, STATUS_RESET_ERROR, TopModel, Word,
     classify_words, match_delivered, request_word,
 )
 from gvd_model.trellis import encode, point_to_word
@@ -215,27 +215,60 @@ def test_delivered_words_must_be_whole_and_in_order():
         match_delivered(segments, [10, 99])
 
 
-def test_ready_low_from_empty_keeps_65_words():
-    words = [Word(i, 8 * i, 8 * i + 7) for i in range(80)]
-    verdicts = classify_words(words, take_ns=[])
-    assert verdicts[:65] == ["kept"] * 65
-    assert verdicts[65:] == ["dropped"] * 15
+@pytest.mark.parametrize("depth", FIFO_DEPTHS)
+def test_ready_low_from_empty_keeps_one_word_more_than_the_depth(depth):
+    words = [Word(i, 8 * i, 8 * i + 7) for i in range(depth + 16)]
+    verdicts = classify_words(words, take_ns=[], capacity=depth)
+    assert verdicts[:depth + 1] == ["kept"] * (depth + 1)
+    assert verdicts[depth + 1:] == ["dropped"] * 15
 
 
-def test_ready_high_keeps_every_word():
+@pytest.mark.parametrize("depth", FIFO_DEPTHS)
+def test_ready_high_keeps_every_word(depth):
     words = [Word(i, 8 * i, 8 * i + 7) for i in range(400)]
     takes = [(8 * i + 7) * 0.800 + 15.0 for i in range(400)]
-    assert set(classify_words(words, takes)) == {"kept"}
+    assert set(classify_words(words, takes, capacity=depth)) == {"kept"}
 
 
-def test_words_near_the_release_of_ready_are_either():
-    words = [Word(i, 8 * i, 8 * i + 7) for i in range(120)]
-    release = 70 * 8 * 0.800
+@pytest.mark.parametrize("depth", FIFO_DEPTHS)
+def test_words_near_the_release_of_ready_are_either(depth):
+    words = [Word(i, 8 * i, 8 * i + 7) for i in range(depth + 56)]
+    release = (depth + 6) * 8 * 0.800
     takes = [release + 5.0 * i for i in range(60)]
-    verdicts = classify_words(words, takes)
-    assert verdicts[:65] == ["kept"] * 65
+    verdicts = classify_words(words, takes, capacity=depth)
+    assert verdicts[:depth + 1] == ["kept"] * (depth + 1)
     assert "either" in verdicts
     assert verdicts[-1] == "kept"
+
+
+def test_build_depth_is_the_default():
+    assert TopModel().fifo_depth == 128
+    assert classify_words([Word(i, 8 * i, 8 * i + 7) for i in range(140)], take_ns=[]).count("kept") == 129
+    with pytest.raises(ValueError):
+        TopModel(fifo_depth=96)
+
+
+# FIFO_STATUS data is known only while no word can have been dropped: the FIFO and the output
+# register keep depth + 1 words with dat_ready low, and the next word's byte 0 may find it full.
+@pytest.mark.parametrize("depth", FIFO_DEPTHS)
+def test_overflow_flag_is_unknown_once_a_drop_is_possible(depth):
+    data = random_bytes(8 * (depth + 4), seed=depth)
+    samples = Channel().samples(encode(data))
+    top = started(TopModel(fifo_depth=depth))
+    port = top.ports[0]
+    answers = {}
+    for sample in samples:
+        top.core_step(smp_valid=1, smp_data=pack_sample(sample))
+        if port.lane == 0 and port.words_since_empty in (depth, depth + 1) and port.words_since_empty not in answers:
+            top.request(request_word(OP_READ, 0, ADDR_FIFO_STATUS))
+            settle(top)
+            answers[port.words_since_empty] = top.responses[-1]
+    assert answers[depth].data_known
+    assert not answers[depth + 1].data_known
+    top.always_ready[0] = True
+    top.request(request_word(OP_READ, 0, ADDR_FIFO_STATUS))
+    settle(top)
+    assert top.responses[-1].data_known
 
 
 def test_requests_near_a_core_reset_edge_allow_a_reset_error():
