@@ -31,7 +31,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from gvd_model.arithmetic import ROUNDING, SAMPLE_MAX, SAMPLE_MIN, pair_estimate, to_signed  # noqa: E402
 from gvd_model.channel import Channel, pack_sample, random_bytes, unpack_sample  # noqa: E402
 from gvd_model.tile import TileModel, fext_address  # noqa: E402
-from gvd_model.top import Feeder  # noqa: E402
+from gvd_model.top import FIFO_DEPTH, Feeder  # noqa: E402
 from gvd_model.trellis import PREDECESSORS, STATES, encode  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -1102,6 +1102,13 @@ def carry_search(words, setup):
     raise SystemExit("carry search: no sample puts a decision on the carry into bit 9")
 
 
+# The FIFO-full run streams the workload set with dat_ready low until well past the words that the
+# FIFO keeps, and reads the coefficients back where it stops. That point moves by one word of samples
+# for every word of FIFO depth, from 2,200 samples at 64 words, and the set runs 400 samples beyond.
+FULL_RUN_SAMPLES = 2200 + 8 * (FIFO_DEPTH - 64)
+WORKLOAD_SAMPLES = FULL_RUN_SAMPLES + 400
+
+
 def top_workload():
     """Every port adapts, at its own step, on its own channel and deskew. Port 2 starts from the
     channel's coefficients and port 6 from small odd ones; port 4's channel drives its
@@ -1119,10 +1126,11 @@ def top_workload():
     ideal = isi + [fext[v][a][t] for v in range(4) for a in range(4) for t in range(FEXT_TAPS) if a != v]
     setup[2] += list(zip(COEFFICIENT_ADDRESSES, ideal))
     setup[6] += [(address, source.choice(range(-31, 32, 2))) for address in COEFFICIENT_ADDRESSES]
-    words = [coded_stream(2600, 140 + port, channels[port])[1] for port in range(PORTS)]
+    words = [coded_stream(WORKLOAD_SAMPLES, 140 + port, channels[port])[1] for port in range(PORTS)]
     words[0], index, value = carry_search(words[0], setup[0])
     print(f"top workload: port 0 sample {index} pair {CARRY_PAIR} set to {value}")
-    top = TopSet("workload", 140, 2600, channels, [deskews], setup=setup, checkpoints=[1500, 2200], words=words)
+    top = TopSet("workload", 140, WORKLOAD_SAMPLES, channels, [deskews], setup=setup,
+                 checkpoints=[1500, FULL_RUN_SAMPLES], words=words)
     result = write_top_set(top)
     if top.limits[4] != {511, -512}:
         raise SystemExit(f"top workload: port 4 reaches only {sorted(top.limits[4])}")
