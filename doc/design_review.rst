@@ -809,3 +809,92 @@ registers fall on the same edge (corrected).
        check and fail with ``+bad`` (``make review-tests``, ``make
        review-bad-inputs``); the sweep copy's seed 212 passed with the
        same change
+
+Release 2.1, the deep FIFO
+--------------------------
+
+The derivative's plan (Guangxi-VD plan, sections Receive FIFO and Release
+2.1, the deep FIFO), the changed interface and the changed top RTL were
+reviewed before the derivative's sign-off, on the specification and those
+documents, by tracing the FIFO's pointers and full test at the new width,
+by directed simulations of the FIFO and of the top, by recomputing the
+floorplan's figures from the build's report, and by reading the new
+SRAM's abstract. The review was to stop at five faults and found five.
+It found the rest sound: 129 words are kept with ``dat_ready`` low from
+empty and the 130th is dropped whole with one overflow event; the FIFO is
+full at exactly 128 unread words by the synchronized pointer and never
+holds more; every pointer step changes one bit through the wraps at 128
+and 256; an overflow clear that meets a drop leaves the flag set; the
+crossing constraints and the sign-off crossing list match the 8-bit
+pointers by pattern, and 800 ps is far below the pointers' change
+interval; the wrapper and the bench's SRAM model have 7-bit addresses and
+the Liberty's pins and mask polarity; the SRAM stack, the strips and the
+pin offsets are as the plan gives them; nothing of the tile's RTL, flow,
+constraints or sign-off configuration changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 36
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - SRAM pin access. In ``fakeregfile_128x64`` the M4 supply rails
+       start 0.048 µm from the west edge, where the signal pins end at
+       0.024 µm (the 64x64's start at 0.096 µm). The first detailed
+       route of the derivative's top ended with 2,560 violations left,
+       "this layout does not close", 2,504 of them at the SRAMs' pin
+       edge (M4 spacing, shorts and end-of-line keep-out): the router
+       dropped a via onto each pin and put the via's M4 area patch into
+       the array, onto a rail
+     - high
+     - M5 is kept clear over each SRAM's pin edge, from 0.048 µm outside
+       to 0.036 µm inside (the two M5 tracks nearest the pins), so that
+       each pin leaves on M4 and its via stands west of the array
+       (``sram_pin_keepout`` in the top's settings, applied by the
+       floorplan script to every SRAM found by master)
+     - The top's detailed route of the same placement ends with 0
+       violations (flow report check ``flow_report_top_drc``, which CI
+       runs on every landing); DRC in the top's sign-off
+   * - D2
+     - The top bench did not check the depth. With ``FIFO_KEPT`` still
+       65, ``+test=fifo_full`` passed on the 128-word build and also on a
+       copy of the top with ``FIFO_DEPTH`` set to 64
+     - medium
+     - The bench keeps 129 words with ``dat_ready`` low from empty and
+       fails when the word after them is kept; its FIFO-full and
+       workload stimulus are written by the model at the built depth
+     - ``+test=fifo_full`` of the top bench passes on the RTL and fails
+       on a 64-deep build and on a bench that expects 130 words
+   * - D3
+     - No bench filled the FIFO while the read pointer stood between 128
+       and 255. A copy of the FIFO that decodes the synchronized read
+       pointer without its bit 7 passed the top bench and the
+       reset-stress benches, yet held more than 128 unread words for
+       1,739 cycles and delivered 130 wrong words (the first at word
+       2,108) in a bench that fills at every pointer position
+     - medium
+     - The design review's deep-FIFO bench (``deep_fifo``) fills and
+       drains the FIFO through 11 wraps at 128 and 10 at 256, checks
+       every delivered word, and holds the unread count to the depth
+     - ``deep_fifo`` and ``deep_fifo_64`` of ``make review-tests`` pass
+       and fail with ``+bad`` (``make review-bad-inputs``); it fails the
+       copy above, one with Gray bit 7 tied low and one with the address
+       cut to 6 bits
+   * - D5
+     - The depth parameter was not checked. ``gvd_top`` with
+       ``FIFO_DEPTH`` 64 did not elaborate from the project's file list
+       (no ``gvd_sram_64x64``), and depths of 100 or 256 elaborated
+       silently on the 64-word wrapper: at 256 the address was cut to 6
+       bits and the deep-FIFO bench failed at word 65
+     - low
+     - ``gvd_fifo`` takes the 128-word wrapper at 128, the 64-word one
+       at 64, and stops elaboration with an error for any other depth;
+       the 64-deep build takes ``gvd_sram_64x64`` and the bench's 64x64
+       model from its own file list
+     - ``deep_fifo_64`` runs the FIFO at 64 from that list (65 words
+       kept, passes, fails with ``+bad``); the simulator refuses
+       ``-G DEPTH=100`` with the FIFO's elaboration error
