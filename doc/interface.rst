@@ -267,11 +267,11 @@ number of cycles.
 * A port's decoded bytes are packed eight to a word in decode order, the
   first into byte 0. Packing starts at byte 0 after every reset.
 * Words leave at most one every two ``clk_fabric`` cycles (200 M words/s).
-  A port decodes at most 140.6 M words/s, so with ``dat_ready`` held high
-  the FIFO never fills.
+  A port decodes at most 156.25 M words/s at 1.25 GHz, so with
+  ``dat_ready`` held high the FIFO never fills.
 * The FIFO holds 128 words and the output register one more. At a
   port's full rate this rides out a stall of ``dat_ready`` of about
-  820 ns at 1.25 GHz (910 ns at 1.125 GHz). Release 2.0 and earlier hold
+  820 ns at 1.25 GHz (910 ns at 1.125 GHz, 140.6 M words/s). Release 2.0 and earlier hold
   64 words, and that depth is the only difference at the ports between
   release 2.1 and release 2.0.
 
