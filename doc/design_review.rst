@@ -884,6 +884,24 @@ constraints or sign-off configuration changed.
        and fail with ``+bad`` (``make review-bad-inputs``); it fails the
        copy above, one with Gray bit 7 tied low and one with the address
        cut to 6 bits
+   * - D4
+     - The reset-stress bench watched 7 of the 8 pointer bits. Its watch
+       ports were 7 bits wide and it sliced eight 8-bit pointers at
+       ``7*p``, so the held-pointer check read the wrong bits and never
+       saw port 7. A copy of the bench that forces ``u_fifo0.read_gray``
+       through a two-bit change while the write side runs passed
+     - medium
+     - The watch takes the pointer width from the depth, the held-pointer
+       check slices 8-bit pointers, the gaps between resets last up to
+       3 µs so that pointers wrap whole and FIFOs overflow, and the bench
+       fails if no pointer wrapped or no FIFO overflowed, or if the FIFO's
+       pointers have another width than the depth gives
+     - ``reset_stress_1`` to ``reset_stress_3`` of ``make review-tests``
+       pass (0 mismatches; 71 to 96 pointer wraps and 4,901 to 11,335
+       overflow events a seed) and fail with ``+bad``; the forced
+       two-bit change, run once on a copy of the changed bench outside
+       the project, failed it ("read pointer d3 to 52 while the write
+       side runs")
    * - D5
      - The depth parameter was not checked. ``gvd_top`` with
        ``FIFO_DEPTH`` 64 did not elaborate from the project's file list

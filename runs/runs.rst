@@ -531,3 +531,23 @@ included. Runs on provisional tile views are estimates.
      - 0
      - 108,100
      - release_2.0_closure
+   * - Deep FIFO, one SRAM column, first route
+     - top
+     - route
+     - not read
+     - not read
+     - not read
+     - 14
+     - 2,560
+     - not read
+     - release_2.1_layout
+   * - Deep FIFO, one SRAM column, M5 kept clear over the SRAM pins
+     - top
+     - final
+     - +60.6
+     - 0
+     - +10.6
+     - 7
+     - 0
+     - 108,626
+     - release_2.1_layout
