@@ -3,16 +3,18 @@
 
 // Gray pointers of one FIFO: a pointer may change more than one bit only while its receiving end is
 // held in reset.
-module reset_stress_fifo_watch (
-  input  logic [6:0] write_gray,
-  input  logic [6:0] read_gray,
-  input  logic       write_rst_n,        // receiving end of read_gray
-  input  logic       read_rst_n,         // receiving end of write_gray
-  output int         faults
+module reset_stress_fifo_watch #(
+  parameter int WIDTH = 8
+) (
+  input  logic [WIDTH-1:0] write_gray,
+  input  logic [WIDTH-1:0] read_gray,
+  input  logic             write_rst_n,  // receiving end of read_gray
+  input  logic             read_rst_n,   // receiving end of write_gray
+  output int               faults
 );
 
-  logic [6:0] write_last = '0;
-  logic [6:0] read_last = '0;
+  logic [WIDTH-1:0] write_last = '0;
+  logic [WIDTH-1:0] read_last = '0;
 
   initial faults = 0;
 
@@ -37,9 +39,15 @@ endmodule
 module reset_stress_tb;
 
   localparam int PORTS = 8;
+  localparam int FIFO_DEPTH = 128;             // words of each receive FIFO
+  localparam int POINTER_BITS = $clog2(FIFO_DEPTH) + 1;
   localparam real CORE_PERIOD = 0.800;
   localparam real CROSSING_BOUND = 0.800;      // the constraints' bound on every crossing path
   localparam int RESETS = 30;
+  // Traffic between resets lasts up to 3 us, so that at 90% sample valid a write pointer can pass
+  // twice the depth and wrap whole, and a FIFO under dat_ready low can fill and overflow first.
+  localparam int GAP_MIN_NS = 400;
+  localparam int GAP_MAX_NS = 3000;
   localparam int MAX_REPORTS = 30;
   localparam logic [1:0] STATUS_OK = 2'b00;
   localparam logic [1:0] STATUS_ADDRESS = 2'b01;
@@ -140,21 +148,21 @@ module reset_stress_tb;
                        dut.u_agent3.request_new && dut.u_agent3.rst_n, dut.u_agent2.request_new && dut.u_agent2.rst_n,
                        dut.u_agent1.request_new && dut.u_agent1.rst_n, dut.u_agent0.request_new && dut.u_agent0.rst_n};
 
-  reset_stress_fifo_watch u_watch0 (.write_gray(dut.u_fifo0.write_gray), .read_gray(dut.u_fifo0.read_gray),
+  reset_stress_fifo_watch #(.WIDTH(POINTER_BITS)) u_watch0 (.write_gray(dut.u_fifo0.write_gray), .read_gray(dut.u_fifo0.read_gray),
     .write_rst_n(dut.u_fifo0.write_rst_n), .read_rst_n(dut.u_fifo0.read_rst_n), .faults(gray_faults[0]));
-  reset_stress_fifo_watch u_watch1 (.write_gray(dut.u_fifo1.write_gray), .read_gray(dut.u_fifo1.read_gray),
+  reset_stress_fifo_watch #(.WIDTH(POINTER_BITS)) u_watch1 (.write_gray(dut.u_fifo1.write_gray), .read_gray(dut.u_fifo1.read_gray),
     .write_rst_n(dut.u_fifo1.write_rst_n), .read_rst_n(dut.u_fifo1.read_rst_n), .faults(gray_faults[1]));
-  reset_stress_fifo_watch u_watch2 (.write_gray(dut.u_fifo2.write_gray), .read_gray(dut.u_fifo2.read_gray),
+  reset_stress_fifo_watch #(.WIDTH(POINTER_BITS)) u_watch2 (.write_gray(dut.u_fifo2.write_gray), .read_gray(dut.u_fifo2.read_gray),
     .write_rst_n(dut.u_fifo2.write_rst_n), .read_rst_n(dut.u_fifo2.read_rst_n), .faults(gray_faults[2]));
-  reset_stress_fifo_watch u_watch3 (.write_gray(dut.u_fifo3.write_gray), .read_gray(dut.u_fifo3.read_gray),
+  reset_stress_fifo_watch #(.WIDTH(POINTER_BITS)) u_watch3 (.write_gray(dut.u_fifo3.write_gray), .read_gray(dut.u_fifo3.read_gray),
     .write_rst_n(dut.u_fifo3.write_rst_n), .read_rst_n(dut.u_fifo3.read_rst_n), .faults(gray_faults[3]));
-  reset_stress_fifo_watch u_watch4 (.write_gray(dut.u_fifo4.write_gray), .read_gray(dut.u_fifo4.read_gray),
+  reset_stress_fifo_watch #(.WIDTH(POINTER_BITS)) u_watch4 (.write_gray(dut.u_fifo4.write_gray), .read_gray(dut.u_fifo4.read_gray),
     .write_rst_n(dut.u_fifo4.write_rst_n), .read_rst_n(dut.u_fifo4.read_rst_n), .faults(gray_faults[4]));
-  reset_stress_fifo_watch u_watch5 (.write_gray(dut.u_fifo5.write_gray), .read_gray(dut.u_fifo5.read_gray),
+  reset_stress_fifo_watch #(.WIDTH(POINTER_BITS)) u_watch5 (.write_gray(dut.u_fifo5.write_gray), .read_gray(dut.u_fifo5.read_gray),
     .write_rst_n(dut.u_fifo5.write_rst_n), .read_rst_n(dut.u_fifo5.read_rst_n), .faults(gray_faults[5]));
-  reset_stress_fifo_watch u_watch6 (.write_gray(dut.u_fifo6.write_gray), .read_gray(dut.u_fifo6.read_gray),
+  reset_stress_fifo_watch #(.WIDTH(POINTER_BITS)) u_watch6 (.write_gray(dut.u_fifo6.write_gray), .read_gray(dut.u_fifo6.read_gray),
     .write_rst_n(dut.u_fifo6.write_rst_n), .read_rst_n(dut.u_fifo6.read_rst_n), .faults(gray_faults[6]));
-  reset_stress_fifo_watch u_watch7 (.write_gray(dut.u_fifo7.write_gray), .read_gray(dut.u_fifo7.read_gray),
+  reset_stress_fifo_watch #(.WIDTH(POINTER_BITS)) u_watch7 (.write_gray(dut.u_fifo7.write_gray), .read_gray(dut.u_fifo7.read_gray),
     .write_rst_n(dut.u_fifo7.write_rst_n), .read_rst_n(dut.u_fifo7.read_rst_n), .faults(gray_faults[7]));
 
   // RESET EPISODES
@@ -395,8 +403,13 @@ module reset_stress_tb;
   logic [7:0] held_two = '0;
   logic [7:0] sram_write;
   logic [7:0] overflow_now;
-  logic [55:0] write_gray_now;
-  logic [55:0] write_gray_last = '0;
+  logic [PORTS*POINTER_BITS-1:0] write_gray_now;
+  logic [PORTS*POINTER_BITS-1:0] write_gray_last = '0;
+  logic [7:0] cleared_now;
+  logic [7:0] cleared_last = '0;
+  int pointer_wraps = 0;                        // write pointers that passed 2 x depth - 1 to 0
+  int overflows = 0;                            // ports that dropped a word between two episodes
+  logic [7:0] overflowed = '0;
 
   assign held_now = {!dut.u_fifo7.write_rst_n && dut.u_fifo7.write_clear_n, !dut.u_fifo6.write_rst_n && dut.u_fifo6.write_clear_n,
                      !dut.u_fifo5.write_rst_n && dut.u_fifo5.write_clear_n, !dut.u_fifo4.write_rst_n && dut.u_fifo4.write_clear_n,
@@ -410,6 +423,9 @@ module reset_stress_tb;
                          dut.u_fifo1.overflow_event, dut.u_fifo0.overflow_event};
   assign write_gray_now = {dut.u_fifo7.write_gray, dut.u_fifo6.write_gray, dut.u_fifo5.write_gray, dut.u_fifo4.write_gray,
                            dut.u_fifo3.write_gray, dut.u_fifo2.write_gray, dut.u_fifo1.write_gray, dut.u_fifo0.write_gray};
+  assign cleared_now = {!dut.u_fifo7.write_clear_n, !dut.u_fifo6.write_clear_n, !dut.u_fifo5.write_clear_n,
+                        !dut.u_fifo4.write_clear_n, !dut.u_fifo3.write_clear_n, !dut.u_fifo2.write_clear_n,
+                        !dut.u_fifo1.write_clear_n, !dut.u_fifo0.write_clear_n};
 
   always @(posedge clk_core) begin
     #0.05;
@@ -417,10 +433,21 @@ module reset_stress_tb;
       if (judged && held_two[p] && held_now[p]) begin
         if (sram_write[p] === 1'b1) report($sformatf("port %0d: SRAM written while the write side is held", p));
         if (overflow_now[p] === 1'b1) report($sformatf("port %0d: overflow event while the write side is held", p));
-        if (write_gray_now[7 * p +: 7] !== write_gray_last[7 * p +: 7])
+        if (write_gray_now[POINTER_BITS * p +: POINTER_BITS] !== write_gray_last[POINTER_BITS * p +: POINTER_BITS])
           report($sformatf("port %0d: write pointer changed while the write side is held", p));
       end
+
+    // fill and wrap points reached
+    for (int p = 0; p < PORTS; p++) begin
+      if (judged && cleared_now[p] === 1'b0 && cleared_last[p] === 1'b0 &&
+          write_gray_now[POINTER_BITS * p +: POINTER_BITS] === '0 &&
+          write_gray_last[POINTER_BITS * p +: POINTER_BITS] === POINTER_BITS'(1) << (POINTER_BITS - 1))
+        pointer_wraps++;
+      if (judged && overflow_now[p] === 1'b1 && !overflowed[p]) overflows++;
+      if (overflow_now[p] === 1'b1) overflowed[p] = 1'b1;
+    end
     write_gray_last = write_gray_now;
+    cleared_last = cleared_now;
     held_two = held_last & held_now;
     held_last = held_now;
   end
@@ -441,6 +468,7 @@ module reset_stress_tb;
     if (rst_core_n && rst_fabric_n) begin
       in_episode = 1'b0;
       episode_rise = $realtime;
+      overflowed = '0;
       for (int p = 0; p < PORTS; p++) begin
         release_mark[p] = history[p].size();
         aligned[p] = 1'b0;
@@ -507,6 +535,9 @@ module reset_stress_tb;
         deskew_known[p][k] = 1'b1;
       end
     end
+    if ($bits(dut.u_fifo0.write_gray) != POINTER_BITS)
+      report($sformatf("FIFO pointers of %0d bits, a %0d-word FIFO has %0d", $bits(dut.u_fifo0.write_gray),
+                       FIFO_DEPTH, POINTER_BITS));
     #25.0;
     rst_fabric_n = 1'b1;
     #0.37;
@@ -517,7 +548,7 @@ module reset_stress_tb;
 
     for (int event_index = 0; event_index < RESETS; event_index++) begin
       ready_percent = event_index % 3 == 2 ? 0 : (event_index % 3 == 1 ? 60 : 100);
-      hold(200, 1500);
+      hold(GAP_MIN_NS, GAP_MAX_NS);
       case ($urandom_range(4))
         0: begin
           fall_core();
@@ -562,7 +593,10 @@ module reset_stress_tb;
     for (int p = 0; p < PORTS; p++) errors += gray_faults[p];
     $display("seed %0d: %0d resets, %0d requests, %0d responses (%0d reset errors), %0d words, %0d mismatches",
              seed, RESETS, requests, responses, reset_errors, words, errors);
+    $display("seed %0d: %0d write pointer wraps, %0d FIFOs overflowed between resets", seed, pointer_wraps, overflows);
     if (words < 1000 || responses < 1000) report("too little traffic to judge");
+    if (pointer_wraps < RESETS || overflows < RESETS)
+      report($sformatf("too few write pointer wraps or overflows, %0d of each needed", RESETS));
     if (errors != 0) begin
       $display("REVIEW FAIL");
       $fatal(1);
