@@ -408,7 +408,8 @@ module reset_stress_tb;
   logic [7:0] cleared_now;
   logic [7:0] cleared_last = '0;
   int pointer_wraps = 0;                        // write pointers that passed 2 x depth - 1 to 0
-  int overflow_events = 0;
+  int overflows = 0;                            // ports that dropped a word between two episodes
+  logic [7:0] overflowed = '0;
 
   assign held_now = {!dut.u_fifo7.write_rst_n && dut.u_fifo7.write_clear_n, !dut.u_fifo6.write_rst_n && dut.u_fifo6.write_clear_n,
                      !dut.u_fifo5.write_rst_n && dut.u_fifo5.write_clear_n, !dut.u_fifo4.write_rst_n && dut.u_fifo4.write_clear_n,
@@ -442,7 +443,8 @@ module reset_stress_tb;
           write_gray_now[POINTER_BITS * p +: POINTER_BITS] === '0 &&
           write_gray_last[POINTER_BITS * p +: POINTER_BITS] === POINTER_BITS'(1) << (POINTER_BITS - 1))
         pointer_wraps++;
-      if (judged && overflow_now[p] === 1'b1) overflow_events++;
+      if (judged && overflow_now[p] === 1'b1 && !overflowed[p]) overflows++;
+      if (overflow_now[p] === 1'b1) overflowed[p] = 1'b1;
     end
     write_gray_last = write_gray_now;
     cleared_last = cleared_now;
@@ -466,6 +468,7 @@ module reset_stress_tb;
     if (rst_core_n && rst_fabric_n) begin
       in_episode = 1'b0;
       episode_rise = $realtime;
+      overflowed = '0;
       for (int p = 0; p < PORTS; p++) begin
         release_mark[p] = history[p].size();
         aligned[p] = 1'b0;
@@ -590,9 +593,10 @@ module reset_stress_tb;
     for (int p = 0; p < PORTS; p++) errors += gray_faults[p];
     $display("seed %0d: %0d resets, %0d requests, %0d responses (%0d reset errors), %0d words, %0d mismatches",
              seed, RESETS, requests, responses, reset_errors, words, errors);
-    $display("seed %0d: %0d write pointer wraps, %0d overflow events", seed, pointer_wraps, overflow_events);
+    $display("seed %0d: %0d write pointer wraps, %0d FIFOs overflowed between resets", seed, pointer_wraps, overflows);
     if (words < 1000 || responses < 1000) report("too little traffic to judge");
-    if (pointer_wraps == 0 || overflow_events == 0) report("no write pointer wrapped or no FIFO overflowed");
+    if (pointer_wraps < RESETS || overflows < RESETS)
+      report($sformatf("too few write pointer wraps or overflows, %0d of each needed", RESETS));
     if (errors != 0) begin
       $display("REVIEW FAIL");
       $fatal(1);
