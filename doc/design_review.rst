@@ -894,11 +894,13 @@ constraints or sign-off configuration changed.
      - The watch takes the pointer width from the depth, the held-pointer
        check slices 8-bit pointers, the gaps between resets last up to
        3 µs so that pointers wrap whole and FIFOs overflow, and the bench
-       fails if no pointer wrapped or no FIFO overflowed, or if the FIFO's
-       pointers have another width than the depth gives
+       fails below 30 pointer wraps or 30 overflowed FIFOs a run, or if the
+       FIFO's pointers have another width than the depth gives
      - ``reset_stress_1`` to ``reset_stress_3`` of ``make review-tests``
-       pass (0 mismatches; 71 to 96 pointer wraps and 4,901 to 11,335
-       overflow events a seed) and fail with ``+bad``; the forced
+       pass (0 mismatches; 71 to 96 pointer wraps and 56 to 72 FIFOs
+       overflowed between resets a seed) and fail with ``+bad``; with
+       release 2.0's gaps at 128 words they give 8 wraps and fail the
+       floor; the forced
        two-bit change, run once on a copy of the changed bench outside
        the project, failed it ("read pointer d3 to 52 while the write
        side runs")
