@@ -10,11 +10,34 @@ samples enter on its west edge. The ports, registers and protocols are
 specified in the Guangxi-VD interface document, and the derivations of the
 sizes and margins below are in the Guangxi-VD plan.
 
-These notes describe release 2.0, the 1.25 GHz grade. Unless a figure names
+Release 2.1, the deep-FIFO derivative, is built but not yet released
+(section Release 2.1). The rest of these notes describe release 2.0, the
+1.25 GHz grade. Unless a figure names
 another source, it comes from release 2.0's ``make signoff`` run or its
 hand-off views. Figures that rest on the SRAM's typical-only model or on
 the 2 mW assumed for each SRAM are marked as estimates. Releases 1.0 to 1.2
 stay buildable from their commits.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with a receive FIFO of 128 words a port on the
+kit's ``fakeregfile_128x64`` (8.36 x 33.6 µm, 7-bit addresses, the same
+pins and arcs otherwise). With ``dat_ready`` held low from an empty FIFO,
+129 words are kept, and a word whose byte 0 finds 128 unread words is
+dropped whole and sets the overflow flag. At 1.25 GHz a port rides out a
+stall of ``dat_ready`` of about 820 ns. Everything else at the ports,
+the registers and the resets is release 2.0's.
+
+The outline, every pin and the bump map are release 2.0's: the top's
+abstract of the working build is byte-identical to release 2.0's view of
+record, and ``make dropin-check-top`` holds every built abstract to it.
+The tile is release 2.0's. Chip integration therefore takes again only the
+top's timing views (SS, TT and FF Liberty, SPEF and netlist from ``make
+handoff``) and the FIFO's depth. The SRAM model section below applies to
+the 128x64 as it does to the 64x64, and the top's paths through the SRAMs,
+its power and its IR drop stay estimates. Until the release runs are made,
+the figures of these notes remain release 2.0's.
 
 Release 2.0
 ===========

@@ -1918,7 +1918,13 @@ channel of 4.32 µm beside the last tile column, as in release 2.0.
   to 5.6 µm along the taller pin column, far inside a fabric cycle.
 * The counted utilization grows by 8 x 45.9 = 367 µm² over a core of
   118,064 µm², 0.31 points, to about 63.1% against release 2.0's 62.8%,
-  inside the floorplan check's band of 62 ± 2%.
+  inside the floorplan check's band of 62 ± 2%. The working build
+  measures 62.7% at placement and 63.3% after routing.
+* Pin access. The 128x64's M4 supply rails start 0.048 µm inside its pin
+  edge (0.096 µm in the 64x64), so a via dropped onto a pin puts its M4
+  area patch on a rail. M5 is therefore kept clear over each SRAM's pin
+  edge, from 0.048 µm outside to 0.036 µm inside, and each pin leaves on
+  M4 with its via west of the array (design review, row D1).
 * IR drop. The SRAM column keeps its place and its feed from the last
   column of bumps, and sign-off counts 2 mW for each SRAM as before (an
   estimate for the deeper array). The drop is expected near release 2.0's
@@ -1939,8 +1945,16 @@ Release 2.0's top held hold at FF by +5.6 ps, on a sample input into
 ``u_feeder7`` clocked 55 ps after the port register nearest the mean
 arrival. Its tree reached tiles 4 and 5 about 35 ps after tiles 6 and 7,
 and ``clk_fabric`` had two buffer levels more than the grade's first
-build. The derivative's trees are traced again and what has no written
-reason is balanced (run record Release 2.1).
+build. The derivative's trees were traced again (run record Release 2.1,
+the top's layout). Built on the derivative's netlist, the tree reaches
+tiles 4 and 5 with tiles 0 and 1, and ``clk_fabric`` has six levels of
+buffers instead of eight or nine. One gradient is left: after routing the
+east columns' tiles see the edge about 18 ps before the west columns',
+because the long trunks to them come out faster on their routed wires
+than the tree's placement estimate. Balancing it on the routed wires cost
+more insertion and setup slack than it gained, so the tree stays as built,
+within every limit, with hold at +10.0 ps at FF in the working build's
+sign-off.
 
 Verification plan
 =================

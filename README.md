@@ -5,12 +5,25 @@ Guangxi-VD is the receive decoder of an eight-port short-reach copper PHY. Each 
 1.25 GHz cycle. Each of eight hardened tiles (`gvd_tile`) decodes one port with per-survivor
 cancellation of second-postcursor ISI and of far-end crosstalk from the other three pairs, and adapts
 its coefficients by sign-sign LMS. The top (`gvd_top`) registers and deskews the samples, buffers the
-decoded bytes of each port in a two-clock FIFO on a `fakeregfile_64x64` SRAM, and handles
+decoded bytes of each port in a two-clock FIFO of 128 words on a `fakeregfile_128x64` SRAM (64 words
+on a `fakeregfile_64x64` up to release 2.0), and handles
 configuration on a 400 MHz fabric clock. The hard macro is built on ASAP7.
 
 <img src="runs/gvd_top_final.png" width="480" alt="Routed top: two rows of four tiles, the feeder strip on the west edge and the SRAM column on the east edge">
 
-**Status: release 2.0, the 1.25 GHz grade, released at commit `c1e2dd9`.** The grade runs `clk_core` at
+**Status: release 2.1, the deep-FIFO derivative of release 2.0, built and not yet released.** Each
+port's receive FIFO holds 128 words on a `fakeregfile_128x64` (129 words kept with `dat_ready` held
+low from empty), and everything else at the ports is release 2.0's. The tile is release 2.0's, with
+its netlist and DEF equal by checksum, and the top keeps release 2.0's outline, pins and bumps
+(plan, section Release 2.1, the deep FIFO; run record `runs/release_2.1_layout.rst`). The derivative's
+plan, interface and top RTL were reviewed before its sign-off (design review, rows D1 to D5). On the
+working build the top's own checks all pass, the drop-in check holds the built abstract to release
+2.0's view of record, and a sign-off run of the top passed 30 checks and failed only `record`,
+whose rows are still release 2.0's. The release's fresh-clone `make signoff` and `signoff run
+--release` have not been run, so release 2.1 is not signed off; its open items are listed under Open
+items. The figures in the targets table below are release 2.0's.
+
+**Release 2.0, the 1.25 GHz grade, released at commit `c1e2dd9`.** The grade runs `clk_core` at
 800 ps (1.25 GHz) at SS, 0.63 V, 100 C, so that each port decodes 10 Gb/s, and every port is to
 behave as in release 1.2 in every cycle of the functional mode, the clipped flag of STATUS bit 1
 included (`doc/interface.rst`). The RTL is release 1.2's with the flag written in, and the grade
@@ -71,6 +84,7 @@ A release is named by its commit: the checkout holds no tags. Each builds from i
 | 1.1 | `4973ee1` | 889 ps | tile area and power recovery | SIGNOFF PASS, tile 27 and top 30 passed | SIGNOFF PASS, tile 28 and top 31 passed (lock, record, views of record and goals compared) |
 | 1.2 | `a38ae30` | 889 ps | clipped flag in STATUS, by a metal-only ECO on 1.1's tile | SIGNOFF PASS, ECO tile 28 and ECO top 31 passed, own checks passed | SIGNOFF PASS, ECO tile 29 and ECO top 32 passed (lock, record, views of record, frozen and goals compared) |
 | 2.0 | `c1e2dd9` | 800 ps | the 1.25 GHz grade: release 1.2's function implemented again at 800 ps, and a reset scheme whose order holds at any ratio of the clocks | SIGNOFF PASS, tile 27 and top 30 passed, own checks passed | SIGNOFF PASS, tile 28 and top 31 passed (lock, record, views of record and goals compared) |
+| 2.1 | not released | 800 ps | the deep-FIFO derivative: 128-word FIFO on `fakeregfile_128x64`, release 2.0's tile, outline, pins and bumps | not run; the working build's top sign-off passed 30 checks, `record` failed on release 2.0's rows | not run |
 
 Release 1.0's records are `runs/closure_signoff.rst` and `runs/release_1.0_signoff.txt`, release 1.1's
 `runs/release_1.1_signoff.rst`, release 1.2's `runs/release_1.2_eco.rst` and
@@ -174,7 +188,26 @@ minutes from empty. `signoff/pending` lists nothing. The design review's reset-s
 failed at 800 ps on the grade's first build, pass on the changed reset scheme (design review, rows S6
 and S7).
 
-These weaknesses are known and written down:
+Release 2.1 is open:
+
+- The release runs have not been made: a fresh-clone `make signoff SIGNOFF_ARGS=--record`, then
+  `signoff run --release` on each configuration, and CI timed on an idle machine at the release
+  commit. `runs/signoff.csv` still holds release 2.0's rows of the top, so the top's `record` check
+  fails until a run with `--record` writes them (the working build's run read 10,702 bench cycles,
+  5,309.9 um2 of the top's cells and 1,568 excepted endpoints against 10,189, 5,159.1 and 1,504).
+- The top starts detailed routing with 7 gcell edges one track over the adjusted capacity, all with
+  free tracks, in one column of the north strip over tile 4's sample pins, where one of the strip's
+  M5 straps drops its vias onto every rail; the router ends with no violation. The changes tried
+  (more passes, region reserves, straps on M3, a density limit over the pin fields) are in
+  `runs/release_2.1_layout.rst`; none cleared them.
+- The top's trees were traced and kept as built: the east columns' tiles see the edge about 18 ps
+  before the west columns' after routing. Balancing them on the routed wires cut that to 8 ps but
+  added 32 ps of insertion and cost 13 ps of setup, and was not taken into the flow.
+- Spare cells reach every register of the top within 39.2 um, against the floorplan check's 40 um.
+- Handoff views of the derivative were built (`make handoff`) and the top's SS and FF Liberty of
+  record were written again; the integration notes have not yet been revised for the new depth.
+
+Release 2.0's weaknesses, known and written down:
 
 - The grade's top starts detailed routing with 7 gcell edges one track over the adjusted
   capacity (each with free tracks; release 1.1 left 254), against none that the plan asked for. They
