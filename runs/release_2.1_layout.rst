@@ -61,7 +61,9 @@ A sign-off run of the same build (``signoff run signoff/gvd_top.toml -j 10``, 52
 release's) passed 30 checks and failed only ``record``, whose rows were still release 2.0's: setup
 +60.9 ps (``smp_data[162]`` into ``u_feeder5.input_data[2]``), hold +10.0 ps at FF
 (``u_feeder7.line[499]`` into ``u_feeder7.aligned_data[17]`` on the scan path), IR 1.59% on VDD and
-1.73% on VSS, 436.6 mW (estimates, with 2 mW for each SRAM), DRC and LVS clean.
+1.73% on VSS, 436.6 mW (estimates, with 2 mW for each SRAM), DRC and LVS clean. Its verdict lines
+are in ``runs/release_2.1_top_trial_signoff.txt``, and ``runs/gvd_top_release_2.1.png`` is the flow's
+picture of this build (``make top-pictures``).
 
 Global route overflow
 =====================
