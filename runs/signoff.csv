@@ -13,18 +13,18 @@ gvd_tile,setup_slack_ns,0.010866
 gvd_tile,synth_cells,53689
 gvd_tile,timed_endpoints,19842
 gvd_tile,wire_length_um,317612
-gvd_top,bench_cycles,10189
+gvd_top,bench_cycles,10702
 gvd_top,bench_port_bits_per_cycle,8
-gvd_top,cell_area_um2,5159.06
+gvd_top,cell_area_um2,5309.89
 gvd_top,core_area_um2,118064
 gvd_top,die_area_um2,119697
-gvd_top,excepted_endpoints,1504
+gvd_top,excepted_endpoints,1568
 gvd_top,exceptions,49
-gvd_top,hold_slack_ns,0.005615
+gvd_top,hold_slack_ns,0.010011
 gvd_top,max_delays_ns,0.8
 gvd_top,period_ns,0.8
-gvd_top,power_mw,436.088
-gvd_top,setup_slack_ns,0.047943
-gvd_top,synth_cells,20732
-gvd_top,timed_endpoints,43789
-gvd_top,wire_length_um,433576
+gvd_top,power_mw,436.604
+gvd_top,setup_slack_ns,0.060914
+gvd_top,synth_cells,20910
+gvd_top,timed_endpoints,44221
+gvd_top,wire_length_um,437241

@@ -18,8 +18,9 @@ its netlist and DEF equal by checksum, and the top keeps release 2.0's outline, 
 (plan, section Release 2.1, the deep FIFO; run record `runs/release_2.1_layout.rst`). The derivative's
 plan, interface and top RTL were reviewed before its sign-off (design review, rows D1 to D5). On the
 working build the top's own checks all pass, the drop-in check holds the built abstract to release
-2.0's view of record, and a sign-off run of the top passed 30 checks and failed only `record`,
-whose rows are still release 2.0's. The release's fresh-clone `make signoff` and `signoff run
+2.0's view of record, and `signoff run signoff/gvd_top.toml --record` on that build gave SIGNOFF
+PASS (30 passed; setup +60.9 ps, hold +10.0 ps; `runs/release_2.1_top_signoff.txt`), which wrote the
+top's rows of `runs/signoff.csv`. The release's fresh-clone `make signoff` and `signoff run
 --release` have not been run, so release 2.1 is not signed off; its open items are listed under Open
 items. The figures in the targets table below are release 2.0's.
 
@@ -84,7 +85,7 @@ A release is named by its commit: the checkout holds no tags. Each builds from i
 | 1.1 | `4973ee1` | 889 ps | tile area and power recovery | SIGNOFF PASS, tile 27 and top 30 passed | SIGNOFF PASS, tile 28 and top 31 passed (lock, record, views of record and goals compared) |
 | 1.2 | `a38ae30` | 889 ps | clipped flag in STATUS, by a metal-only ECO on 1.1's tile | SIGNOFF PASS, ECO tile 28 and ECO top 31 passed, own checks passed | SIGNOFF PASS, ECO tile 29 and ECO top 32 passed (lock, record, views of record, frozen and goals compared) |
 | 2.0 | `c1e2dd9` | 800 ps | the 1.25 GHz grade: release 1.2's function implemented again at 800 ps, and a reset scheme whose order holds at any ratio of the clocks | SIGNOFF PASS, tile 27 and top 30 passed, own checks passed | SIGNOFF PASS, tile 28 and top 31 passed (lock, record, views of record and goals compared) |
-| 2.1 | not released | 800 ps | the deep-FIFO derivative: 128-word FIFO on `fakeregfile_128x64`, release 2.0's tile, outline, pins and bumps | not run; the working build's top sign-off passed 30 checks, `record` failed on release 2.0's rows | not run |
+| 2.1 | not released | 800 ps | the deep-FIFO derivative: 128-word FIFO on `fakeregfile_128x64`, release 2.0's tile, outline, pins and bumps | not run; the working build's top: SIGNOFF PASS with `--record`, 30 passed | not run |
 
 Release 1.0's records are `runs/closure_signoff.rst` and `runs/release_1.0_signoff.txt`, release 1.1's
 `runs/release_1.1_signoff.rst`, release 1.2's `runs/release_1.2_eco.rst` and
@@ -193,9 +194,7 @@ Release 2.1 is open:
 - The release runs have not been made: a fresh-clone `make signoff SIGNOFF_ARGS=--record`, then
   `signoff run --release` on each configuration, and CI at the release commit. CI passed on the
   derivative's sources (commit 72f8cb6, a clean clone from empty): 23 of 23 steps in 1,250 s
-  (`runs/release_2.1_ci.txt`). `runs/signoff.csv` still holds release 2.0's rows of the top, so the top's `record` check
-  fails until a run with `--record` writes them (the working build's run read 10,702 bench cycles,
-  5,309.9 um2 of the top's cells and 1,568 excepted endpoints against 10,189, 5,159.1 and 1,504).
+  (`runs/release_2.1_ci.txt`).
 - The top starts detailed routing with 7 gcell edges one track over the adjusted capacity, all with
   free tracks, in one column of the north strip over tile 4's sample pins, where one of the strip's
   M5 straps drops its vias onto every rail; the router ends with no violation. The changes tried
