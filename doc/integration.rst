@@ -347,11 +347,16 @@ Guangxi-VD interface document, section Resets.
      - Cleared
      - Cleared
    * - Configuration
-     - A request that needs the core domain during the reset, or is in flight
-       when it starts, is answered with a reset error and never replayed
-     - ``cfg_in_ready`` is low and rises about six ``clk_fabric`` edges after
-       release. Outstanding requests and responses are discarded without an
-       answer
+     - A request that needs the core domain during the reset is answered
+       with a reset error. A request in flight when the reset starts is
+       answered either ok, if its access was made before the reset reached
+       the core logic (the reset then undoes a write), or with a reset
+       error and no effect. No request is executed after the reset
+     - ``cfg_in_ready`` is low from Y4 up to and including F5 and high at
+       F6, with Y1 and F1 the first ``clk_fabric`` edges at which the pin
+       is sampled low and high (Guangxi-VD interface document, section
+       Resets). Outstanding requests and responses are discarded without
+       an answer
 
 After either reset the next word offered on ``dat_*`` is one decoded after
 both resets have ended. Leaving the shift mode, all registers hold shifted

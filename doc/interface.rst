@@ -286,7 +286,9 @@ number of cycles, for example while responses wait on ``cfg_out_ready``.
 How many requests it takes ahead of their responses is not specified, so an
 environment must take responses to keep requests moving. The present
 handler takes one: ``cfg_in_ready`` falls when a request moves and rises
-after its response has moved.
+after its response has moved. Each request makes its access in one
+``clk_core`` cycle between the edge at which it moves on ``cfg_in`` and the
+edge at which its response appears on ``cfg_out``.
 
 Request word
 ------------
@@ -324,7 +326,8 @@ Code   Name          Cause
                      address error
 10     range error   Write data outside the register's range
 11     reset error   The core domain was in reset when the request needed
-                     it, or a core reset started while it was in flight
+                     it, or the core reset reached the agent before the
+                     request's access
 ====== ============= =====================================================
 
 A request answered with an error changes no register. An address error
@@ -550,9 +553,9 @@ a transfer while the logic behind it is in reset.
 
 In the rules below, E1 is the first rising ``clk_core`` edge at which
 ``rst_core_n`` is sampled high, and E2, E3 and E4 are the edges after it.
-F1 and F2 are the same for ``rst_fabric_n`` and ``clk_fabric``. The core
-side takes one edge more than the synchronizer, because its reset is
-registered once more for distribution to the eight ports. A testbench
+F1 and the edges after it (F2 to F6) are the same for ``rst_fabric_n`` and
+``clk_fabric``. Each side takes one edge more than the synchronizer,
+because its reset is registered once more for distribution. A testbench
 that releases a pin just after an edge has E1 (or F1) as the next edge.
 
 Core reset alone
@@ -571,28 +574,35 @@ Core reset alone
   ``clk_core`` and three ``clk_fabric`` edges after the pin falls, so up to
   two more words decoded before the reset may be offered. Every word
   offered after those is one decoded after the reset.
-* A request that needs the core domain during the reset, or is in flight
-  when it starts, is answered with a reset error and is never executed
-  after the reset. The handler learns of the end of the core reset through
-  its synchronizer, so a request taken within about three ``clk_fabric``
-  cycles after E3 may still be answered with a reset error. Either answer
-  (reset error with no effect, or ok with its effect) is correct for it.
+* A request that needs the core domain during the reset is answered with
+  a reset error. A request in flight when the reset starts is answered
+  either ok, if its access was made before the reset reached the core
+  logic (the reset then undoes a write), or with a reset error and no
+  effect. No request is executed after the reset.
+* The handler learns of the end of the core reset through its
+  synchronizer, so a request that moves on ``cfg_in`` up to two
+  ``clk_fabric`` cycles after E3 may still be answered with a reset error,
+  and then has no effect. One that moves later is answered normally.
   ``cfg_in_ready`` is not affected.
 
 Fabric reset alone
 ------------------
 
-* ``cfg_in_ready`` is low at every edge up to and including F2, and rises
-  about six ``clk_fabric`` edges after the release, once the fabric reset
-  has also ended in the core domain. A request presented from the first
-  cycle after the release is held by the environment and moves once
-  ``cfg_in_ready`` rises. It is then answered normally.
+* With Y1 the first ``clk_fabric`` edge at which ``rst_fabric_n`` is
+  sampled low, ``cfg_in_ready`` is low from Y4, and ``cfg_out_valid`` and
+  ``dat_valid`` are cleared at Y4, so a response or word can still move at
+  Y4.
+* After the release, ``cfg_in_ready`` is low at every edge up to and
+  including F5 and high at F6, once the fabric reset has also ended in the
+  core domain. A request presented from the first cycle after the release
+  is held by the environment and moves once ``cfg_in_ready`` rises. It is
+  then answered normally.
 * Outstanding requests and responses are discarded without an answer. A
   write that the reset interrupts may or may not have taken effect, so the
   register may hold either value. A STATUS read that the reset interrupts
   may have cleared the clipped flag without reporting it.
-* ``dat_valid`` is cleared and stays low until a word decoded after the
-  reset is ready. Both FIFO pointers are held at 0. The write side restarts
+* ``dat_valid`` stays low from Y4 until a word decoded after the reset is
+  ready. Both FIFO pointers are held at 0. The write side restarts
   at byte 0 with the first decoded byte after it leaves reset. Which byte
   that is depends on the crossing, so only the order of the bytes is
   defined across a fabric reset.

@@ -460,9 +460,10 @@ every row read has been written since the reset.
    rounding and saturation above. The sign of each error (-1, 0 or +1) and
    the needed symbol signs are registered in that advance. The LMS forms
    the sum S once. Where the estimate does not saturate (S from -2,048 to
-   2,047) the error's sign is that of 16 v + 15 - S, with v = y - 32 a,
-   and otherwise that of v - 127 or v + 128, so one tree serves both the
-   saturation test and the sign.
+   2,047) the error's sign is that of floor((16 v + 15 - S) / 16), which is
+   0 for 16 v + 15 - S from 0 to 15, with v = y - 32 a, and otherwise that
+   of v - 127 or v + 128, so one tree serves both the saturation test and
+   the sign.
 2. In the next advance, if adaptation is enabled, c_isi[p] steps by
    step x sign(e_p) x sign(a_p(m-2)) and c_fext[p][q][t] by
    step x sign(e_p) x sign(a_q(m-2-t)). Results saturate to -512 to 511. A
@@ -704,10 +705,12 @@ Reset structure
 
 With these registers a core reset reaches the core logic three
 ``clk_core`` edges after the pin is sampled, and the first sample after a
-core reset is taken at the fourth core edge after the release.
-``cfg_in_ready`` rises about six ``clk_fabric`` edges after a fabric reset
-is released, since the handler is held until the fabric reset's return
-path has ended.
+core reset is taken at the fourth core edge after the release. With F1 the
+first ``clk_fabric`` edge at which ``rst_fabric_n`` is sampled high, the
+fabric reset as seen in the core domain rises within two ``clk_core``
+edges of F2, the return path brings it back at F4 and the handler leaves
+reset at F5, so ``cfg_in_ready`` is low at every edge up to and including
+F5 and high at F6.
 
 A port never takes a transfer while the logic behind it is held in reset.
 A reset of one domain alone has these outcomes:
@@ -733,9 +736,11 @@ A reset of one domain alone has these outcomes:
        starts again at lane 0 with the first byte decoded once the write
        side is out of reset.
    * - Configuration
-     - A request that needs the core domain during the reset, or that is in
-       flight when it starts, is answered with a reset error and never
-       replayed.
+     - A request that needs the core domain during the reset is answered
+       with a reset error. A request in flight when the reset starts is
+       answered either ok, if its access was made before the reset reached
+       the core logic (the reset then undoes a write), or with a reset
+       error and no effect. No request is executed after the reset.
      - ``cfg_in_ready`` is low. Outstanding requests and responses are
        discarded without an answer. A write that the reset interrupts may
        or may not have taken effect.
@@ -747,9 +752,8 @@ end is held in reset. An error response cannot be given after a fabric reset, be
 handler that would send it has itself been reset.
 
 An access in the first cycle after a reset ends is held off, because the
-synchronizer, and on the core side one more register that distributes the
-reset to the eight ports, keep the logic behind the port in reset for a
-few more edges.
+synchronizer and one more register that distributes the reset keep the
+logic behind the port in reset for a few more edges.
 A sample presented then is dropped, and a configuration request waits for
 ``cfg_in_ready``. The exact cycles at which each side takes its first
 transfer are given in the Guangxi-VD interface document, section Resets.
