@@ -99,8 +99,11 @@ set_false_path -hold -from [get_cells {u_reset_ctrl.fabric_held_n*}] -to [get_ce
 set_max_delay 800 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_fabric_to_core.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_fabric_return.capture_n*}]
 set_false_path -hold -from [get_cells {u_reset_ctrl.u_fabric_to_core.rst_out_n*}] -to [get_cells {u_reset_ctrl.u_fabric_return.capture_n*}]
 
-# FIFO word pointers in Gray code: one bit changes per step, so a bound below the source period keeps
-# the synchronized value one of two neighbours.
+# FIFO word pointers in Gray code: one bit changes per step, and a bound no longer than the time
+# between two steps keeps the synchronized value one of two neighbours. For write_gray the 800 ps bound
+# equals the functional clk_core period; it holds because the write pointer steps at most once in eight
+# clk_core cycles (a word is eight decoded bytes, at most one a cycle). The read pointer steps at most
+# once in two clk_fabric cycles (5,000 ps in the functional mode).
 set_max_delay 800 -ignore_clock_latency -from [get_cells {u_fifo*.write_gray*}] -to [get_cells {u_fifo*.u_write_pointer_sync.capture*}]
 set_false_path -hold -from [get_cells {u_fifo*.write_gray*}] -to [get_cells {u_fifo*.u_write_pointer_sync.capture*}]
 set_max_delay 800 -ignore_clock_latency -from [get_cells {u_fifo*.read_gray*}] -to [get_cells {u_fifo*.u_read_pointer_sync.capture*}]

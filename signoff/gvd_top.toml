@@ -115,7 +115,7 @@ scheme = "qualified"
 from = ["u_cfg_handler.request_word*", "u_agent*.response_status*", "u_agent*.response_data*"]
 reason = "the broadcast request word and each agent's response word are held across their handshake and loaded only after the synchronized toggle"
 
-# The top's drop is analysed from its bumps, one a rail every 50 um, VDD and VSS half a pitch apart, each
+# The top's drop is analysed from its bumps, one a rail every 40 um, VDD and VSS half a pitch apart, each
 # a 16 um pad on the M9 straps of its rail beneath it (make top-bumps, for the present outline).
 [power]
 # Feed points below are written by scripts/bump_sources.py from the floorplan's bump step.

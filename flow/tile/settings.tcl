@@ -6,7 +6,7 @@ set floorplan_growth 1.08
 
 # The top places two rows of four tiles in a 1.3:1 die. Its strips, core margins included, and the
 # gaps between the tiles fix the tile's aspect: the feeders' strip in the west, one SRAM column and
-# its FIFO channel in the east, and the bus strips of 8.1 um north and south.
+# its FIFO channel in the east, and the bus strips of 9.18 um north and south.
 set top_layout {
     aspect 1.3 columns 4 rows 2 column_gap 0.864 row_gap 2.16
     west 15.984 east 14.256 north 9.18 south 9.18

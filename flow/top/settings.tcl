@@ -116,8 +116,9 @@ set scan_chain_ports {clk_core {64 65 66 67 68 69 70} clk_fabric {71}}
 # The clock crosses up to 800 um of strips from its corner, so the tree may use the largest LVT buffers.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
-# Sign-off holds the registers on port paths within 44 ps of the mean arrival: at 40 ps the feeders'
-# input registers came 55 ps late, and at 20 ps the whole tree grew past the 650 ps insertion limit.
+# Sign-off holds the registers on port paths within 40 ps of the mean arrival (5% of the 800 ps core
+# period): with a skew goal of 40 ps the feeders' input registers came 55 ps late, and with 20 ps the
+# whole tree grew past the 650 ps insertion limit.
 set cts_max_skew 30
 set cts_hook $::env(LEVEL_DIR)/cts.tcl
 
