@@ -205,7 +205,14 @@ Release 2.1 is open:
   added 32 ps of insertion and cost 13 ps of setup, and was not taken into the flow.
 - Spare cells reach every register of the top within 39.2 um, against the floorplan check's 40 um.
 - Handoff views of the derivative were built (`make handoff`) and the top's SS and FF Liberty of
-  record were written again; the integration notes have not yet been revised for the new depth.
+  record were written again; the integration notes give the new depth in their section Release 2.1.
+- The top bench checks the configuration stream's reset edges more loosely than the interface
+  document (section Resets) states them: it requires `cfg_in_ready` low after a fabric reset only up
+  to F2 (the interface: low up to and including F5, high at F6), and it accepts a reset error for a
+  request that moves up to 8 `clk_fabric` edges after a core release (the interface: up to two
+  `clk_fabric` cycles after E3). A probe on a scratch copy of the bench, not committed, held
+  `cfg_in_ready` low to F5 and narrowed the window to 3 edges: the `fabric_reset`, `core_reset` and
+  `workload` runs passed; held to F6, each failed with `cfg_in_ready` high at F6.
 
 Release 2.0's weaknesses, known and written down:
 
