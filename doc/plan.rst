@@ -366,8 +366,8 @@ is subtracted after the tree.
   inverted and without sign extension, and the offset carries the
   constant -4 x 1024 that this leaves, so the upper bits of the tree add
   only the offset and the carries.
-* Width. The sum is exact in 14 bits at one tap (|16 y + 15 - S| at most
-  6,143) and in 15 at two to four taps. The corrected sample is the sum's
+* Width. The sum is exact in 14 bits at one tap (the magnitude of
+  16 y + 15 - S is at most 6,143) and in 15 at two to four taps. The corrected sample is the sum's
   bits from 4 up.
 
 The operands of one branch's tree are listed below. The history is one
